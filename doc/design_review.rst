@@ -1,0 +1,146 @@
+..
+   ===========================================================================
+   design_review.rst    Review findings against the plan and their cover
+   ===========================================================================
+
+==========================
+Briarwood-WGE design review
+==========================
+
+1. Method
+=========
+
+The plan was read against the requirements before any RTL was written, in
+three passes: ordinary operation, limits and mode changes, and the budgets.
+A second pass later worked five more cases through the plan. Each finding
+below was shown by a concrete case, and each fix is part of the
+specification. The last column names the bench run (``+test=NAME`` of the
+top bench or the lane bench) or the flow run that covers it.
+
+2. Findings
+===========
+
+The table lists every finding with its failing case, its severity, the fix
+and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - One-token batch, K = M = 32, eight lanes: a "last token" flag in the
+       header leaves before ``opd_last`` arrives, so only lane 7 sees it and
+       no drain starts.
+     - critical
+     - An end word follows the batch in the activation stream and in each
+       active lane's gradient stream; a lane drains once it has taken both.
+     - top ``extremes`` (one-token batches back to back, last token all
+       zero)
+   * - DR-2
+     - Word-aligned issue gives 84.2 cycles per token per lane, about 88
+       for eight lanes, against 85.
+     - high
+     - Two-word activation window in flops; each cycle issues the longest
+       conflict-free prefix of the next four nonzeros.
+     - top ``hazards`` (j = 1, 2, 4, 8, 9, 10, 12 in two cycles), top
+       ``workload`` (``cycles_per_token``)
+   * - DR-3
+     - Routing products to banks ahead of the adders serialises the pair
+       j = 2m, 2m+1 (108 cycles per token).
+     - high
+     - Adders stay with the product slots; the crossbar carries read
+       addresses and words; two slots' sums merge into one masked write.
+     - top ``hazards`` (group j = 4, 5)
+   * - DR-4
+     - M = K = 1, the same entry in back-to-back tokens two cycles apart:
+       the read-after-write check misses products in M1, M2 and A1, and the
+       first product is lost.
+     - high
+     - Stall against every issued product whose write lands at or after
+       the new read.
+     - top ``hazards`` (spacings 1 to 8 cycles)
+   * - DR-5
+     - Gate simulation fills the banks with ones (NaN); the first batch
+       drains NaN.
+     - critical
+     - Each lane zeroes its banks for 128 cycles after reset, with
+       ``opd_ready`` low until every lane is idle.
+     - top ``reset``; gate simulation from all ones
+   * - DR-6
+     - 32 x 32 with eight lanes changed to 16 x 16 with four during a batch
+       loses 768 entries or misreads the next batch; four to eight lanes
+       hangs the collector.
+     - high
+     - A pending shape or mask change holds ``opd_ready`` low from a batch
+       boundary until the engine is empty, then applies.
+     - top ``shapes``
+   * - DR-7
+     - A capture by divider count alone, with no falling edge with ``EN``
+       high before it, sets the late bit after every reset, or leaves
+       ``thr_req`` unknown.
+     - medium
+     - The divider resets with ``cnv_clk`` high; a falling edge with
+       ``EN`` high arms the capture; an unarmed capture loads nothing.
+     - top ``sensor`` (enable at every divider phase)
+   * - DR-8
+     - Sensor pads on the nearest core bump sites leave a lane 50 um from
+       its nearest ``VSS`` pad; core drop 3.2 to 3.8%.
+     - medium
+     - Every core bump site stays; the sensor pads take free points of the
+       combined 25 um lattice in the register channel.
+     - IR run of the top with the pad footprints as sources
+   * - DR-9
+     - The drain (1024 cycles for a full tile) is left out of the rate;
+       on 64 tokens it adds 16 cycles per token.
+     - medium
+     - The rate is the accumulation rate; the bench also prints
+       ``drain_cycles`` and ``sustained_cycles_per_token``, and the
+       specification gives the batch length that keeps the sustained rate
+       within 85.
+     - top ``workload``
+   * - DR-10
+     - Shape 32 x 32, batch A draining, batch B fully accepted, then
+       M = K = 16 written: the change applies at A's ``drn_last``, so B
+       drains as 16 x 16 and 768 entries per lane keep B's sums.
+     - high
+     - A shape change applies only when every accepted batch has drained
+       and none is partly accepted.
+     - top ``shapes``
+   * - DR-11
+     - The last token's one product issues at cycle 0 and is written at
+       cycle 7; the drain starts at cycle 2, reads entry (0, 0) too early,
+       and the late write puts the old sum back into the cleared entry.
+     - high
+     - A lane drains only once it has taken both end words and its
+       pipeline from issue to bank write is empty.
+     - top ``hazards`` (drain-start case), lane ``hazards``
+   * - DR-12
+     - ``SEL`` toggled on the core edge that makes ``cnv_clk`` fall can
+       reach the macro before the clock edge; the code is taken from an
+       unsettled input, and nothing in timing or simulation sees it.
+     - medium
+     - ``EN`` and ``SEL`` change only at the rising edge of ``cnv_clk``;
+       the Liberty view has setup and hold arcs for both against the
+       falling edge; the model reports a change inside that window.
+     - top ``sensor``; sign-off timing of the sensor pins
+   * - DR-13
+     - An 8 ns reset pulse resets the ``clk`` domain but falls between two
+       ``rp_clk`` edges; the registers keep M = K = 16 while the core
+       returns to 32 x 32, and a toggle handshake replays an old transfer.
+     - medium
+     - Minimum reset of 40 ns with both clocks running; configuration and
+       status cross as repeated full copies over a four-phase handshake,
+       which a one-sided reset cannot replay or lose.
+     - top ``reset`` (minimum length, each phase of a crossing)
+   * - DR-14
+     - The lane and top drops add, but each level's limit allows 3%: a lane
+       at 2.4% and a top at 1.0% pass alone and stack to 3.4%.
+     - medium
+     - Shares of 1.8% for the lane and 1.2% for the top; a project script
+       fails a level that exceeds its share and checks the stacked sum.
+     - lane and top IR runs with the share script
