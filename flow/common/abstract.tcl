@@ -1,0 +1,37 @@
+# ============================================================================
+# abstract.tcl    LEF and Liberty views of a hardened block
+# ============================================================================
+# Run through the flow's 'run' target once for each corner, with that
+# corner alone loaded (CORNERS): with several loaded, every model would take
+# the slow corner's clock-to-output and hide hold at the top.
+#   ABSTRACT_ODB     placed or routed database
+#   ABSTRACT_SDC     the block's SDC for views (no driver on the clock port)
+#   ABSTRACT_CORNER  corner name, also the suffix of the Liberty file
+#   ABSTRACT_DIR     output folder; the LEF is written with the slow corner
+#   ABSTRACT_CLOCKS  'ideal' before the clock tree, 'propagated' after it
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ABSTRACT_ODB)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+set design $::env(DESIGN_NAME)
+
+# Before the clock tree the clocks stay ideal; the model then carries no
+# insertion delay, which the top must add from the tree that the block gets.
+if { $::env(ABSTRACT_CLOCKS) == "propagated" } {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# write_timing_model counts source latency into the arcs
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(ABSTRACT_DIR)/${design}_$corner.lib
+
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+}

@@ -1,0 +1,13 @@
+# ============================================================================
+# place.mk    Placement settings of wge_lane
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LANE_FLOW_DIR)/placement.tcl
+export POST_DETAIL_PLACE_TCL  = $(LANE_FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 0

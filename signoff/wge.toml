@@ -1,0 +1,113 @@
+# ============================================================================
+# wge.toml    Sign-off configuration of the engine top
+# ============================================================================
+include = "signoff/wge.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/wge/synth.v"
+odb   = "build/wge/final.odb"
+gds   = "build/wge/final.gds"
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The SDC also puts the divided clock on the input of the conversion clock's
+# gate (cnv_div), so that the gate's enable is timed against it. It is the
+# same clock as cnv_clk ahead of the gate and takes cnv_clk's limits.
+[[timing.clock]]
+name           = "cnv_div"
+modes          = ["func"]
+period_ns      = 34.132
+uncertainty_ns = [0.010, 0.032]
+
+[[timing.clock]]
+name           = "cnv_div"
+modes          = ["shift"]
+period_ns      = 320.0
+uncertainty_ns = [0.010, 0.032]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["sdc/wge_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/wge_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The register files sit inside the hardened lanes. The kit's models have
+# other ports; these follow the kit's LEF and Liberty.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+# Thermal and supply sensor: a black box with the analog team's views
+[[macro]]
+name  = "wge_sensor"
+lef   = "views/wge_sensor.lef"
+lib   = { slow = "views/wge_sensor_slow.lib", typical = "views/wge_sensor_typical.lib", fast = "views/wge_sensor_fast.lib" }
+model = ["views/wge_sensor_pkg.sv", "views/wge_sensor.sv"]
+
+# Lane partition, hardened once and placed eight times
+[[macro]]
+name = "wge_lane"
+lef  = "build/wge_lane/abstract/wge_lane.lef"
+gds  = "build/wge_lane/final.gds"
+lib  = { slow = "build/wge_lane/abstract/wge_lane_slow.lib", typical = "build/wge_lane/abstract/wge_lane_typical.lib", fast = "build/wge_lane/abstract/wge_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Registers are named by instance; synthesis appends the flop type ($_DFF_...).
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the asynchronous reset pin reaches only the two-flop reset synchronisers of the clk and rp_clk domains"
+
+# Register copy between rp_clk and clk: a four-phase request and acknowledge,
+# each through a two-flop synchroniser (wge_sync)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs*copy_req*", "u_config*copy_ack*"]
+reason = "four-phase request (rp_clk to clk) and acknowledge (clk to rp_clk) of the register copy"
+
+# The copied registers and the status snapshot are held for the whole
+# handshake and taken only on the edge that the synchronised request (or
+# acknowledge) selects.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs*copy_rows*", "u_regs*copy_cols*", "u_regs*copy_lane_mask*", "u_regs*copy_control*",
+          "u_regs*copy_thermal*", "u_regs*copy_supply*", "u_regs*copy_clear_late*", "u_config*status_copy*"]
+reason = "held while the request or acknowledge is high, and loaded only under the synchronised request or acknowledge"
+
+# Scan inputs have no clock in functional mode, where scan_en is held low
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan inputs are unused in functional mode: scan_en is held low, so no scan flop of the top or the lanes takes them"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; in the RTL the top chains only pass through the lanes, whose scan_out is tied low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
