@@ -658,6 +658,8 @@ module wge_tb;
   task automatic run_batches(input int first, input int last, input bit offer_at_once = 1'b0);
     int first_command;
     int last_command;
+    int own;
+    own = generation;
     expect_batches(first, last);
     first_command = command_total;
     last_command = 0;
@@ -675,7 +677,10 @@ module wge_tb;
         run_commands(first_command, last_command);
       end
     join
-    wait_drained(drain_end, 200000);
+    // a reset that abandons these batches also ends the wait for their drain
+    if (own == generation) begin
+      wait_drained(drain_end, 200000);
+    end
     command_done = command_total;
   endtask
 
@@ -871,7 +876,7 @@ module wge_tb;
         abandon();
         pulse_reset(RESET_MIN_NS);
       end
-    join_any
+    join
     wait_ready(READY_AFTER_RESET + 10);
     run_batches(2, 3);
 
@@ -884,7 +889,7 @@ module wge_tb;
         abandon();
         pulse_reset(RESET_MIN_NS);
       end
-    join_any
+    join
     wait_ready(READY_AFTER_RESET + 10);
     run_batches(4, 5);
 
@@ -899,7 +904,7 @@ module wge_tb;
         #(random_below(1000) * 0.001);
         pulse_reset(RESET_MIN_NS);
       end
-    join_any
+    join
     wait_ready(READY_AFTER_RESET + 10);
     run_batches(0, 1);
 
@@ -939,7 +944,7 @@ module wge_tb;
         #(rp_period_ns);
         rp_running = 1'b1;
       end
-    join_any
+    join
     wait_ns(RELOAD_NS);
     run_batches(7, 8);
 
