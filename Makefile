@@ -16,3 +16,4 @@ include flow/common/rules.mk
 include flow/wge_lane/rules.mk
 include flow/wge/rules.mk
 include tb/rules.mk
+include scripts/rules.mk

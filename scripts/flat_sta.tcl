@@ -1,0 +1,181 @@
+# ============================================================================
+# flat_sta.tcl    Flat timing of the top with its eight lanes
+# ============================================================================
+# sta -exit, one mode and one corner a session, with the environment:
+#   FLAT_MODE          func or shift (sdc/wge_MODE.sdc)
+#   FLAT_CORNER        slow (SS, maximum RC) or fast (FF, minimum RC)
+#   FLAT_TOP_NETLIST   the top's final netlist
+#   FLAT_LANE_NETLIST  the lane's final netlist (module wge_lane)
+#   FLAT_TOP_SPEF      the top's parasitics at this corner
+#   FLAT_LANE_SPEF     the lane's parasitics at this corner, read for every lane
+#   FLAT_PARASITICS    none, for a run on placed netlists without SPEF; its
+#                      figures are marked and are no sign-off figures
+#   FLAT_REPORT_DIR    folder for the path reports
+# Setup is judged at the slow corner, hold at both, as the requirements ask.
+
+source [file join [file dirname [info script]] check_lib.tcl]
+
+set root      [file normalize [file join [file dirname [info script]] ..]]
+set title     "flat_sta"
+set mode      [required_env $title FLAT_MODE]
+set corner    [required_env $title FLAT_CORNER]
+set title     "flat_sta $mode/$corner"
+set no_spef   [expr {[info exists ::env(FLAT_PARASITICS)] && $::env(FLAT_PARASITICS) == "none"}]
+set reports   [required_env $title FLAT_REPORT_DIR]
+set sdc       [required_file $title [file join $root sdc wge_$mode.sdc]]
+set top_netlist  [required_file $title [required_env $title FLAT_TOP_NETLIST]]
+set lane_netlist [required_file $title [required_env $title FLAT_LANE_NETLIST]]
+if {!$no_spef} {
+  set top_spef  [required_file $title [required_env $title FLAT_TOP_SPEF]]
+  set lane_spef [required_file $title [required_env $title FLAT_LANE_SPEF]]
+}
+file mkdir $reports
+
+# ============================================================================
+# Libraries of the corner
+# ============================================================================
+
+switch $corner {
+  slow    { set kit_corner SS; set view slow }
+  fast    { set kit_corner FF; set view fast }
+  default { cannot_run $title "unknown corner $corner (slow or fast)" }
+}
+set nldm [required_env $title FLOW_HOME]/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach library [lsort [glob -nocomplain $nldm/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
+    read_liberty $library
+  }
+}
+
+# The register files have a typical view only, which stands in every corner
+read_liberty $nldm/fakeregfile_128x64.lib
+read_liberty $nldm/fakeregfile_64x64.lib
+read_liberty [required_file $title [file join $root views wge_sensor_$view.lib]]
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design wge
+set lanes [get_cells -filter "ref_name == wge_lane" *]
+if {[llength $lanes] != 8} {
+  cannot_run $title "the top holds [llength $lanes] wge_lane instances, not 8"
+}
+
+# A flat layout's SPEF may name its divider '|', since its net names hold '/'
+proc read_parasitics {path args} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $path] 1]
+  read_spef {*}$args $path
+  sta::set_path_divider /
+}
+
+if {$no_spef} {
+  note parasitics "none: placed netlists with ideal clocks; no sign-off figure"
+} else {
+  read_parasitics $top_spef
+  foreach lane $lanes {
+    read_parasitics $lane_spef -path [get_full_name $lane]
+  }
+  with_output_to_variable text { report_parasitic_annotation }
+  regexp {Found (\d+) unannotated drivers} $text -> unannotated
+  regexp {Found (\d+) partially unannotated drivers} $text -> partial
+  judge parasitics [expr {$unannotated == 0 && $partial == 0}] \
+    "[file tail $top_spef] for the top, [file tail $lane_spef] for each lane:\
+     $unannotated drivers without and $partial with partial parasitics"
+
+  # The trees are built: clocks propagate and port budgets count from the
+  # mean arrival at the registers of both levels
+  set ::clock_tree_built 1
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+read_sdc $sdc
+
+# The lane's constraints derate its typical-only register files by 10%,
+# which the top's constraints, written for the lane's abstract, leave out.
+set regfile_early 0.90
+set regfile_late  1.10
+set regfile_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early $regfile_early $regfile_cells
+set_timing_derate -cell_delay -late  $regfile_late  $regfile_cells
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+set lane_pins [get_pins -of_objects $lanes]
+foreach {check side} {setup max hold min} {
+  set worst     [worst_slack -$side]
+  set total     [total_negative_slack -$side]
+  set failing   [sta::endpoint_violation_count $side]
+  set across    "none"
+  foreach path_end [find_timing_paths -path_delay $side -through $lane_pins -group_path_count 1] {
+    set slack  [get_property $path_end slack]
+    set across [expr {$across == "none" ? $slack : min($across, $slack)}]
+  }
+  set across    [expr {$across == "none" ? $across : [format "%.1f" $across]}]
+  set text      [format "worst %.1f ps, TNS %.1f ps, %d failing endpoints; worst through a lane pin %s ps" \
+                   $worst $total $failing $across]
+  if {$check == "setup" && $corner == "fast"} {
+    note $check "$mode/$corner $text (setup is closed at the slow corner)"
+  } else {
+    judge $check [expr {$worst >= 0.0}] "$mode/$corner $text"
+  }
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 1 > [file join $reports ${mode}_${corner}_$check.txt]
+  report_checks -path_delay $side -through $lane_pins -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 1 > [file join $reports ${mode}_${corner}_${check}_lanes.txt]
+}
+
+# ============================================================================
+# Insertion delay and skew of clk across the levels
+# ============================================================================
+# Register clock pins of the top, of the lanes, and the lanes' register-file
+# clock pins, from the arrival midway between early and late that the
+# constraints' helper measures.
+if {$no_spef} {
+  note insertion "not measured: without a built tree the clock port's driver alone sets the arrival"
+  finish $title
+}
+
+set groups [dict create top {} lane {} regfile {}]
+set regfile_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] \
+               -filter "direction == input"] {
+  if {[get_name $pin] in {rclk wclk}} {
+    dict set regfile_pins [get_full_name $pin] 1
+  }
+}
+dict for {pin times} [dict get [::clock_arrival::latencies] clk] {
+  set name [get_full_name $pin]
+  set time [expr {1e12 * [lindex [dict values $times] 0]}]
+  if {[dict exists $regfile_pins $name]} {
+    dict lappend groups regfile $time
+  } elseif {[string match u_lane* $name]} {
+    dict lappend groups lane $time
+  } else {
+    dict lappend groups top $time
+  }
+}
+set all {}
+dict for {group times} $groups {
+  if {[llength $times] == 0} {
+    judge clock_pins 0 "no clk pins found for the $group group"
+    continue
+  }
+  lappend all {*}$times
+  note insertion [format "%s/%s clk at %-8s %6d pins, min %.1f, mean %.1f, max %.1f ps" $mode $corner $group \
+    [llength $times] [tcl::mathfunc::min {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+if {[llength $all]} {
+  note skew [format "%s/%s clk across both levels %.1f ps" $mode $corner \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+finish $title
