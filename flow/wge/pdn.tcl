@@ -1,0 +1,163 @@
+# =============================================================================
+# pdn.tcl    Core grid, bump-aligned M8/M9 mesh, keep-outs of the sensor rail
+# =============================================================================
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+source $::env(WGE_FLOW)/bumps.tcl
+
+# =============================================================================
+# Supply nets
+# =============================================================================
+
+# The sensor rail is its own pair of nets, joined to nothing but the
+# sensor's VDDA and VSSA
+foreach {name type} {VDD_SNS POWER VSS_SNS GROUND} {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+
+add_global_connection -net VDD     -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS     -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SNS -inst_pattern {.*} -pin_pattern {^VDDA$}
+add_global_connection -net VSS_SNS -inst_pattern {.*} -pin_pattern {^VSSA$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Keep-outs of the core mesh around the sensor rail
+# =============================================================================
+
+set sensor {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "wge_sensor"} {
+    set sensor $inst
+  }
+}
+set sensor_box [$sensor getBBox]
+set sensor_x0  [expr {[$sensor_box xMin] / double($dbu)}]
+set sensor_y0  [expr {[$sensor_box yMin] / double($dbu)}]
+set sensor_x1  [expr {[$sensor_box xMax] / double($dbu)}]
+set sensor_y1  [expr {[$sensor_box yMax] / double($dbu)}]
+
+# Rail geometry: each sensor pad carries four 1.6 um M9 and M8 straps 4 um
+# apart under its square, like a core pad, and two M7 straps down to the
+# sensor's pins. The core mesh keeps 2 um from all of it.
+set pad_half       [expr {$bump_pad / 2.0}]
+set strap_offsets  {-6.0 -2.0 2.0 6.0}
+set mesh_width     1.6
+set rail_m7_width  0.544
+set rail_clearance 2.0
+
+set sensor_pads {}
+foreach pad $wge_bump_pads {
+  if {[lindex $pad 0] in {VDD_SNS VSS_SNS}} {
+    lappend sensor_pads $pad
+  }
+}
+
+# The first sensor net takes the left quarter of the sensor for its two M7
+# straps, the second the right quarter
+set rail_strap_gap 2.0
+set quarter        [expr {($sensor_x1 - $sensor_x0) / 4.0}]
+set rail_strap_x [list \
+  [list [expr {$sensor_x0 + $quarter - $rail_strap_gap / 2.0}] [expr {$sensor_x0 + $quarter + $rail_strap_gap / 2.0}]] \
+  [list [expr {$sensor_x1 - $quarter - $rail_strap_gap / 2.0}] [expr {$sensor_x1 - $quarter + $rail_strap_gap / 2.0}]]]
+
+set rail_x0 $sensor_x0
+set rail_x1 $sensor_x1
+set rail_y0 $sensor_y0
+set rail_y1 $sensor_y1
+foreach pad $sensor_pads {
+  lassign $pad net x y
+  set rail_x0 [expr {min($rail_x0, $x - $pad_half)}]
+  set rail_x1 [expr {max($rail_x1, $x + $pad_half)}]
+  set rail_y0 [expr {min($rail_y0, $y - $pad_half)}]
+  set rail_y1 [expr {max($rail_y1, $y + $pad_half)}]
+}
+set strap_x0 [expr {[lindex $rail_strap_x 0 0] - $rail_m7_width / 2.0}]
+set strap_x1 [expr {[lindex $rail_strap_x 1 1] + $rail_m7_width / 2.0}]
+
+# M9 keeps clear of each pad's square, M8 also of the pad's straps where they
+# reach over to the M7 straps, M7 of the rail's own straps
+set keepouts {}
+foreach pad $sensor_pads {
+  lassign $pad net x y
+  lappend keepouts [list M9 \
+    [expr {$x - $pad_half - $rail_clearance}] [expr {$y - $pad_half - $rail_clearance}] \
+    [expr {$x + $pad_half + $rail_clearance}] [expr {$y + $pad_half + $rail_clearance}]]
+  lappend keepouts [list M8 \
+    [expr {min($x - $pad_half, $strap_x0) - $rail_clearance}] [expr {$y - $pad_half - $rail_clearance}] \
+    [expr {max($x + $pad_half, $strap_x1) + $rail_clearance}] [expr {$y + $pad_half + $rail_clearance}]]
+}
+lappend keepouts [list M7 \
+  [expr {$strap_x0 - $rail_clearance}] [expr {$rail_y0 - $rail_clearance}] \
+  [expr {$strap_x1 + $rail_clearance}] [expr {$rail_y1 + $rail_clearance}]]
+
+# Over the sensor the core straps keep 1 um from its M6 supply pins
+set pin_clearance 1.0
+foreach layer {M5 M6} {
+  lappend keepouts [list $layer \
+    [expr {$sensor_x0 - $pin_clearance}] [expr {$sensor_y0 - $pin_clearance}] \
+    [expr {$sensor_x1 + $pin_clearance}] [expr {$sensor_y1 + $pin_clearance}]]
+}
+
+set obstructions {}
+foreach keepout $keepouts {
+  lassign $keepout layer x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE
+
+# Rows and the stock M5/M6 straps for the top's cells
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 over the whole die: a VDD and a VSS strap every 10.8 um, which cross
+# every lane's M6 pins and every M8 strap
+set m7_pitch 10.8
+add_pdn_stripe -grid core -layer M7 -width $rail_m7_width -pitch $m7_pitch \
+  -spacing [expr {$m7_pitch / 2.0 - $rail_m7_width}] -offset 1.0
+
+# M8 and M9 follow the bump lattice: four straps under each pad's square, the
+# other rail's straps 25 um away
+# (pdngen's offset is the first strap's centre).
+set rail_gap [expr {$bump_pitch / 2.0 - $mesh_width}]
+foreach offset $strap_offsets {
+  set centre [expr {$lattice_step + $offset}]
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $bump_pitch -spacing $rail_gap \
+    -offset $centre -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $bump_pitch -spacing $rail_gap \
+    -offset $centre -starts_with POWER
+}
+
+# Via pitches that the ASAP7 deck accepts between the upper layers
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes: the M7 straps drop onto the lanes' M6 pins
+define_pdn_grid -name lanes -macro -cells wge_lane -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The stock step runs pdngen after this file; sensor_rail.tcl then removes
+# the keep-outs and draws the sensor rail from the variables set here.

@@ -1,0 +1,113 @@
+# =============================================================================
+# rules.mk    Top-level flow: synthesis, floorplan, placement and picture
+# =============================================================================
+# Each stage keeps its database under $(WGE_WORK) and reruns only when its
+# own inputs change: top-synth, top-floorplan, top-place. The lane comes in
+# as the lane flow's abstract (LEF and Liberty).
+
+WGE_FLOW_DIR := $(ROOT)/flow/wge
+WGE_CONFIG   := $(WGE_FLOW_DIR)/config.mk
+WGE_WORK     := $(BUILD)/wge
+WGE_RESULTS  := $(WGE_WORK)/results/asap7/wge/base
+WGE_REPORTS  := $(WGE_WORK)/reports/asap7/wge/base
+WGE_LOGS     := $(WGE_WORK)/logs/asap7/wge/base
+
+# Threads of every top stage
+WGE_CORES    ?= 4
+
+WGE_SDC      ?= $(ROOT)/sdc/wge_flow.sdc
+WGE_FUNC_SDC ?= $(ROOT)/sdc/wge_func.sdc
+WGE_VARS      = WGE_ROOT=$(ROOT) WGE_BUILD=$(BUILD) SDC_FILE=$(WGE_SDC) $(WGE_OVERRIDES)
+
+# $(call wge_flow,TARGETS,DONT_USE)
+wge_flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(WGE_CONFIG) WORK_HOME=$(WGE_WORK) FLOW_VARIANT=base \
+             NUM_CORES=$(WGE_CORES) PYTHON_EXE=$(FLOW_PYTHON) $(WGE_VARS) \
+             DONT_USE_CELLS='$(2)' $(1)
+
+# $(call wge_script,SCRIPT,LOG,VARIABLES): a script in the flow's environment
+wge_script = $(call wge_flow,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3),$(DONT_USE_PNR)) \
+               > $(WGE_LOGS)/$(2).make.log 2>&1 || { tail -30 $(WGE_LOGS)/$(2).make.log; exit 1; }
+
+# The top's RTL, without the lane's, which comes in as its abstract
+WGE_RTL          = $(filter-out $(ROOT)/rtl/wge_lane% $(ROOT)/rtl/wge_bank_ram.sv $(ROOT)/rtl/wge_stream_ram.sv, \
+                     $(wildcard $(ROOT)/rtl/*.sv))
+WGE_LANE_VIEWS   = $(addprefix $(BUILD)/wge_lane/abstract/,wge_lane.lef wge_lane_slow.lib wge_lane_fast.lib)
+WGE_SENSOR_VIEWS = $(addprefix $(ROOT)/views/,wge_sensor.lef wge_sensor_slow.lib wge_sensor_fast.lib)
+
+.PHONY: top top-synth top-floorplan top-place top-bumps top-image
+
+# The flow currently goes as far as placement.
+top: top-place top-bumps top-image
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+top-synth: $(WGE_WORK)/synth.v
+
+$(WGE_WORK)/synth.v: $(WGE_RTL) $(WGE_SDC) $(WGE_CONFIG) $(WGE_LANE_VIEWS) $(WGE_SENSOR_VIEWS) \
+                     $(COMMON_FLOW)/synth.tcl $(COMMON_FLOW)/clock_gate_map.v
+	mkdir -p $(WGE_LOGS)
+	rm -f $(WGE_RESULTS)/1_* $(WGE_RESULTS)/clock_period.txt
+	$(call wge_flow,do-yosys-canonicalize do-yosys do-1_synth,$(DONT_USE_SYNTH)) \
+	  > $(WGE_LOGS)/synth.make.log 2>&1 || { tail -30 $(WGE_LOGS)/synth.make.log; exit 1; }
+	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,1_3_cell_report,REPORT_ODB=1_synth.odb)
+	cp $(WGE_REPORTS)/1_synth.cells.txt $(WGE_WORK)/synth_cells.txt
+	cat $(WGE_WORK)/synth_cells.txt
+	cp $(WGE_RESULTS)/1_synth.odb $(WGE_WORK)/synth.odb
+	cp $(WGE_RESULTS)/1_2_yosys.v $@
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline, lanes, sensor, pins, scan swap, taps and power grid
+# -----------------------------------------------------------------------------
+top-floorplan: $(WGE_WORK)/floorplan.odb
+
+$(WGE_WORK)/floorplan.odb: $(WGE_WORK)/synth.v $(WGE_CONFIG) $(WGE_FLOW_DIR)/floorplan.tcl \
+                           $(WGE_FLOW_DIR)/layer_rc.tcl \
+                           $(WGE_FLOW_DIR)/pdn.tcl $(WGE_FLOW_DIR)/sensor_rail.tcl \
+                           $(WGE_FLOW_DIR)/bumps.tcl $(WGE_FLOW_DIR)/scan_swap.tcl
+	rm -f $(WGE_RESULTS)/2_*
+	$(call wge_flow,do-floorplan,$(DONT_USE_PNR)) \
+	  > $(WGE_LOGS)/floorplan.make.log 2>&1 || { tail -30 $(WGE_LOGS)/floorplan.make.log; exit 1; }
+	cp $(WGE_RESULTS)/2_floorplan.odb $@
+
+# -----------------------------------------------------------------------------
+# Bump pads and the drop analysis's feed points
+# -----------------------------------------------------------------------------
+top-bumps: $(WGE_WORK)/bumps.txt
+
+$(WGE_WORK)/bumps.txt: $(WGE_WORK)/floorplan.odb $(WGE_FLOW_DIR)/bumps.tcl
+	$(call wge_script,$(WGE_FLOW_DIR)/bumps.tcl,2_5_bumps,WGE_BUMP_ODB=$< WGE_BUMP_FILE=$@)
+	grep "wge bumps" $(WGE_LOGS)/2_5_bumps.log
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+top-place: $(WGE_WORK)/placed.odb
+
+$(WGE_WORK)/placed.odb: $(WGE_WORK)/floorplan.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/scan_stitch.tcl \
+                        $(WGE_FLOW_DIR)/place_report.tcl $(WGE_FUNC_SDC) \
+                        $(COMMON_FLOW)/timing_report.tcl $(COMMON_FLOW)/cell_report.tcl
+	rm -f $(WGE_RESULTS)/3_*
+	$(call wge_flow,do-place,$(DONT_USE_PNR)) \
+	  > $(WGE_LOGS)/place.make.log 2>&1 || { tail -30 $(WGE_LOGS)/place.make.log; exit 1; }
+	$(call wge_script,$(COMMON_FLOW)/timing_report.tcl,3_6_timing_report,REPORT_ODB=3_place.odb CORNERS=slow REPORT_SDC=$(WGE_FUNC_SDC))
+	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,3_7_cell_report,REPORT_ODB=3_place.odb)
+	$(call wge_script,$(WGE_FLOW_DIR)/place_report.tcl,3_8_place_report,REPORT_ODB=3_place.odb CORNERS=slow REPORT_SDC=$(WGE_FUNC_SDC))
+	cp $(WGE_REPORTS)/3_place.timing.txt $(WGE_WORK)/place_timing.txt
+	cp $(WGE_REPORTS)/3_place.cells.txt $(WGE_WORK)/place_cells.txt
+	cp $(WGE_REPORTS)/3_place.floorplan.txt $(WGE_WORK)/place_floorplan.txt
+	sed -n '/^Layer .*Resource .*Demand/,/^Total/p' $(WGE_LOGS)/3_8_place_report.log >> $(WGE_WORK)/place_floorplan.txt
+	cat $(WGE_WORK)/place_timing.txt $(WGE_WORK)/place_floorplan.txt
+	cp $(WGE_RESULTS)/3_place.odb $@
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+top-image: $(ROOT)/doc/images/wge_placed.png
+
+$(ROOT)/doc/images/wge_placed.png: $(WGE_WORK)/placed.odb $(WGE_FLOW_DIR)/picture.tcl
+	mkdir -p $(dir $@)
+	env QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$@ openroad -no_init -no_splash \
+	  -threads $(WGE_CORES) -exit $(WGE_FLOW_DIR)/picture.tcl > $(WGE_LOGS)/3_9_image.log 2>&1 \
+	  || { tail -20 $(WGE_LOGS)/3_9_image.log; exit 1; }
