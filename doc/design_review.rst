@@ -3,9 +3,9 @@
    design_review.rst    Review findings against the plan and their cover
    ===========================================================================
 
-==========================
+===========================
 Briarwood-WGE design review
-==========================
+===========================
 
 1. Method
 =========
@@ -15,7 +15,8 @@ three passes: ordinary operation, limits and mode changes, and the budgets.
 A second pass later worked five more cases through the plan. Each finding
 below was shown by a concrete case, and each fix is part of the
 specification. The last column names the bench run (``+test=NAME`` of the
-top bench or the lane bench) or the flow run that covers it.
+top bench or the lane bench) or the check that covers it, and says where a
+cover has not been run yet or leaves part of the case out.
 
 2. Findings
 ===========
@@ -39,7 +40,8 @@ and its cover.
      - critical
      - An end word follows the batch in the activation stream and in each
        active lane's gradient stream; a lane drains once it has taken both.
-     - top ``extremes`` (one-token batches back to back, last token all
+     - top ``test=extremes`` (one-token batches back to back at 32 x 32 on
+       all lanes and at 8 x 8 on lanes 0x5A; batches whose last token is all
        zero)
    * - DR-2
      - Word-aligned issue gives 84.2 cycles per token per lane, about 88
@@ -47,15 +49,17 @@ and its cover.
      - high
      - Two-word activation window in flops; each cycle issues the longest
        conflict-free prefix of the next four nonzeros.
-     - top ``hazards`` (j = 1, 2, 4, 8, 9, 10, 12 in two cycles), top
-       ``workload`` (``cycles_per_token``)
+     - top and lane ``test=hazards`` (j = 1, 2, 4, 8, 9, 10, 12 takes as
+       long from its end to the first drain beat as a reference group that
+       issues in two cycles); top ``test=workload`` (``cycles_per_token``)
    * - DR-3
      - Routing products to banks ahead of the adders serialises the pair
        j = 2m, 2m+1 (108 cycles per token).
      - high
      - Adders stay with the product slots; the crossbar carries read
        addresses and words; two slots' sums merge into one masked write.
-     - top ``hazards`` (group j = 4, 5)
+     - top and lane ``test=hazards`` (group j = 4, 5 takes as long as the
+       group j = 4, 6 on two banks, and both sums are checked)
    * - DR-4
      - M = K = 1, the same entry in back-to-back tokens two cycles apart:
        the read-after-write check misses products in M1, M2 and A1, and the
@@ -63,14 +67,22 @@ and its cover.
      - high
      - Stall against every issued product whose write lands at or after
        the new read.
-     - top ``hazards`` (spacings 1 to 8 cycles)
+     - top and lane ``test=hazards`` (one-product tokens on one entry, M =
+       K = 1, with 0 to 8 idle cycles between tokens, so issue spacings from
+       two cycles, the shortest that a token change allows, upwards; also
+       queued one-product tokens behind a dense token). The lane's mutation
+       run leaves some faults of the hazard compare alive, so not every stage
+       and slot of the check is shown to matter.
    * - DR-5
      - Gate simulation fills the banks with ones (NaN); the first batch
        drains NaN.
      - critical
      - Each lane zeroes its banks for 128 cycles after reset, with
        ``opd_ready`` low until every lane is idle.
-     - top ``reset``; gate simulation from all ones
+     - top ``test=reset`` and lane ``test=reset`` (reset in a batch and in
+       a drain, then a clean batch from the partly filled tile). The gate
+       simulation from all ones is the sign-off ``gatesim`` check, not run
+       yet.
    * - DR-6
      - 32 x 32 with eight lanes changed to 16 x 16 with four during a batch
        loses 768 entries or misreads the next batch; four to eight lanes
@@ -78,7 +90,8 @@ and its cover.
      - high
      - A pending shape or mask change holds ``opd_ready`` low from a batch
        boundary until the engine is empty, then applies.
-     - top ``shapes``
+     - top ``test=shapes`` (32 x 32 on eight lanes changed to 16 x 16 on
+       four in the middle of a batch, and back, both batches checked)
    * - DR-7
      - A capture by divider count alone, with no falling edge with ``EN``
        high before it, sets the late bit after every reset, or leaves
@@ -86,14 +99,19 @@ and its cover.
      - medium
      - The divider resets with ``cnv_clk`` high; a falling edge with
        ``EN`` high arms the capture; an unarmed capture loads nothing.
-     - top ``sensor`` (enable at every divider phase)
+     - top ``test=sensor`` (34 enables at staggered points of the divider
+       period; no late capture, ``thr_req`` never unknown). The run does not
+       show that each of the 32 phases is hit. ``make four-state`` shows
+       ``thr_req`` known after reset.
    * - DR-8
      - Sensor pads on the nearest core bump sites leave a lane 50 um from
        its nearest ``VSS`` pad; core drop 3.2 to 3.8%.
      - medium
      - Every core bump site stays; the sensor pads take free points of the
        combined 25 um lattice in the register channel.
-     - IR run of the top with the pad footprints as sources
+     - sign-off ``ir`` check of the top with the pad footprints as sources
+       (``make top-bumps`` writes them). Not run yet, and the top's sign-off
+       configuration does not read the pad file yet.
    * - DR-9
      - The drain (1024 cycles for a full tile) is left out of the rate;
        on 64 tokens it adds 16 cycles per token.
@@ -102,7 +120,8 @@ and its cover.
        ``drain_cycles`` and ``sustained_cycles_per_token``, and the
        specification gives the batch length that keeps the sustained rate
        within 85.
-     - top ``workload``
+     - top ``test=workload`` (``drain_cycles``,
+       ``sustained_cycles_per_token``)
    * - DR-10
      - Shape 32 x 32, batch A draining, batch B fully accepted, then
        M = K = 16 written: the change applies at A's ``drn_last``, so B
@@ -110,7 +129,8 @@ and its cover.
      - high
      - A shape change applies only when every accepted batch has drained
        and none is partly accepted.
-     - top ``shapes``
+     - top ``test=shapes`` (shape written after batch B is complete, while
+       batch A drains; B drains as 32 x 32)
    * - DR-11
      - The last token's one product issues at cycle 0 and is written at
        cycle 7; the drain starts at cycle 2, reads entry (0, 0) too early,
@@ -118,7 +138,8 @@ and its cover.
      - high
      - A lane drains only once it has taken both end words and its
        pipeline from issue to bank write is empty.
-     - top ``hazards`` (drain-start case), lane ``hazards``
+     - top and lane ``test=hazards`` (batch whose last product is entry
+       (0, 0), the first drained)
    * - DR-12
      - ``SEL`` toggled on the core edge that makes ``cnv_clk`` fall can
        reach the macro before the clock edge; the code is taken from an
@@ -127,7 +148,9 @@ and its cover.
      - ``EN`` and ``SEL`` change only at the rising edge of ``cnv_clk``;
        the Liberty view has setup and hold arcs for both against the
        falling edge; the model reports a change inside that window.
-     - top ``sensor``; sign-off timing of the sensor pins
+     - top ``test=sensor``, in which the sensor model fails the run on a
+       change of ``EN`` or ``SEL`` inside the window. The sign-off timing of
+       the sensor pins has not been run yet.
    * - DR-13
      - An 8 ns reset pulse resets the ``clk`` domain but falls between two
        ``rp_clk`` edges; the registers keep M = K = 16 while the core
@@ -136,11 +159,16 @@ and its cover.
      - Minimum reset of 40 ns with both clocks running; configuration and
        status cross as repeated full copies over a four-phase handshake,
        which a one-sided reset cannot replay or lose.
-     - top ``reset`` (minimum length, each phase of a crossing)
+     - top ``test=reset`` (40 ns resets; reset of both domains at 22 points
+       of a ``SHAPE`` write's crossing; each domain alone, by stopping the
+       other clock). A pulse shorter than the minimum is not run, and a
+       reset of one domain alone is not placed at each point of a
+       crossing.
    * - DR-14
      - The lane and top drops add, but each level's limit allows 3%: a lane
        at 2.4% and a top at 1.0% pass alone and stack to 3.4%.
      - medium
      - Shares of 1.8% for the lane and 1.2% for the top; a project script
        fails a level that exceeds its share and checks the stacked sum.
-     - lane and top IR runs with the share script
+     - ``make ir-shares`` on the sign-off reports of both levels. Not run
+       yet; its failing input fails as it should (``make check-demos``).

@@ -20,6 +20,8 @@ cleared.
 
 Everything visible at the ports is given here. A bench that drives the ports
 and checks them against this text and the reference model verifies the design.
+Where two requests can meet on one register, bit or port, section 10 gives
+the outcome.
 
 2. Clocks, modes and reset
 ==========================
@@ -40,6 +42,8 @@ Clock          Frequency    Source
 2.2 Modes
 ---------
 
+The engine has two modes, set by two ports.
+
 ===========  =============  =============  ===================================================
 Mode         ``scan_en``    ``test_mode``  Use
 ===========  =============  =============  ===================================================
@@ -48,6 +52,7 @@ Mode         ``scan_en``    ``test_mode``  Use
 ===========  =============  =============  ===================================================
 
 In ``func`` mode the scan ports are ignored and ``scan_out`` has no meaning.
+In ``shift`` mode ``clk`` and ``rp_clk`` come from one source.
 
 2.3 Reset
 ---------
@@ -58,26 +63,38 @@ reset synchronously.
 
 * The minimum low time of ``rst_n`` is 40 ns (four ``rp_clk`` periods), with
   both clocks running. A pulse of this length resets both domains together.
-* While its domain is in reset, no port accepts a transfer: ``opd_ready``,
-  ``drn_valid`` and ``rp_ack`` are low.
+* ``rp_ack`` is low from the fourth ``rp_clk`` edge after ``rst_n`` falls,
+  and ``opd_ready`` and ``drn_valid`` from the fourth ``clk`` edge. The rest
+  of the ``clk`` domain, ``thr_req`` included, is reset one edge later. From
+  then until its domain leaves reset, no port accepts a transfer. A drain
+  beat that was offered and not taken is withdrawn.
 * After ``rst_n`` rises, the register port answers a request from the fifth
   ``rp_clk`` edge on.
 * After ``rst_n`` rises, every lane writes zero to all 128 words of its four
   accumulator banks. ``opd_ready`` rises at most 150 ``clk`` cycles after
-  ``rst_n`` rises, once every lane has finished.
+  ``rst_n`` rises, once every lane has finished (139 cycles in the top bench
+  run ``test=reset``). A beat offered earlier waits for ``opd_ready``.
 * A reset discards every accepted operand and every undrained result.
+* No control output (``opd_ready``, ``drn_valid``, ``drn_last``, ``rp_ack``,
+  ``thr_req``) is unknown once its domain has been reset.
 
 A reset that reaches one domain alone (a pulse shorter than the minimum, or a
 clock stopped during reset) leaves the engine consistent, because the
 configuration crosses between the domains as repeated full copies (section
 6.3):
 
-* ``clk`` domain alone: the engine returns to idle with cleared tiles. Within
-  2 us it again holds the configuration that the register domain holds, and
-  applies it as if it had just been written.
-* ``rp_clk`` domain alone: the registers return to their reset values. The
-  engine takes the reset configuration as a new write (section 6.4). Sticky
-  status bits of the ``clk`` domain are cleared.
+* ``clk`` domain alone: the engine returns to idle with cleared tiles, and
+  its copy of the registers takes the reset values. Within 2 us it again
+  holds the configuration that the register domain holds, and applies it as
+  if it had just been written (section 6.4). A batch whose first beat is
+  accepted before that copy arrives runs with the reset shape. Sticky status bits of the
+  ``clk`` domain (``sensor_late``) are cleared.
+* ``rp_clk`` domain alone: the registers return to their reset values and
+  ``cfg_error`` is cleared. The engine takes the reset configuration as a new
+  write (section 6.4), so a batch in progress keeps its shape and the next
+  batch takes the reset shape. Sticky status bits of the ``clk`` domain are
+  cleared. Until the first status copy arrives, the level bits of ``STATUS``
+  and all of ``CODES`` read as zero.
 
 3. Ports
 ========
@@ -90,7 +107,7 @@ All ports are synchronous to the clock named, except ``rst_n``.
 =====================  =====  =========  ==================================================
 Port                   Dir    Clock      Description
 =====================  =====  =========  ==================================================
-``clk``                in     .          core clock
+``clk``                in     none       core clock
 ``rst_n``              in     async      reset, active low
 ``opd_valid``          in     clk        operand beat valid
 ``opd_ready``          out    clk        operand beat accepted when high with valid
@@ -100,7 +117,7 @@ Port                   Dir    Clock      Description
 ``drn_ready``          in     clk        drain beat taken when high with valid
 ``drn_data[255:0]``    out    clk        lane k's FP32 in bits 32k+31:32k
 ``drn_last``           out    clk        last beat of a drained batch
-``rp_clk``             in     .          register port clock
+``rp_clk``             in     none       register port clock
 ``rp_req``             in     rp_clk     request, four-phase
 ``rp_we``              in     rp_clk     1 write, 0 read
 ``rp_addr[7:0]``       in     rp_clk     byte address, bits 1:0 ignored
@@ -108,8 +125,8 @@ Port                   Dir    Clock      Description
 ``rp_ack``             out    rp_clk     acknowledge, four-phase
 ``rp_rdata[31:0]``     out    rp_clk     read data, valid while ``rp_ack`` is high
 ``thr_req``            out    clk        throttle request to the power manager
-``scan_en``            in     .          scan shift enable
-``test_mode``          in     .          test mode, holds clock gates open
+``scan_en``            in     none       scan shift enable
+``test_mode``          in     none       test mode, holds clock gates open
 ``scan_in[7:0]``       in     clk        scan chain inputs
 ``scan_out[7:0]``      out    clk        scan chain outputs
 =====================  =====  =========  ==================================================
@@ -118,17 +135,24 @@ Port                   Dir    Clock      Description
 ---------------
 
 Budgets are counted from the mean clock arrival at the engine's registers.
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF.
+The minimum delay outside the engine is zero on every port. The maximum
+input and output delays are listed below.
 
-==============================  ===========  ===========  =====================
-Ports                           Input delay  Output delay Clock
-==============================  ===========  ===========  =====================
-``opd_valid``, ``_data``,       430 ps                    ``clk``
+==============================  ============  ============  =====================
+Ports                           Input delay   Output delay  Clock
+==============================  ============  ============  =====================
+``opd_valid``, ``_data``,       430 ps                      ``clk``
 ``_last``, ``drn_ready``
-``opd_ready``, ``drn_*`` out                 480 ps       ``clk``
-``thr_req``                                  530 ps       ``clk``
-``rp_*``                        4.5 ns       4.5 ns       ``rp_clk``
-all ports in ``shift``          4.0 ns       4.0 ns       shift clock, 10 ns
-==============================  ===========  ===========  =====================
+``opd_ready``, ``drn_*`` out                  480 ps        ``clk``
+``thr_req``                                   530 ps        ``clk``
+``rp_*``                        4.5 ns        4.5 ns        ``rp_clk``
+all ports in ``shift``          4.0 ns        4.0 ns        shift clock, 10 ns
+==============================  ============  ============  =====================
+
+``rst_n`` has no clock. Its paths to the two reset synchronisers are bounded
+to 1066.6 ps. In ``func`` mode the scan ports have no clock either, and their
+paths are bounded to 1066.6 ps each way.
 
 4. Operand port
 ===============
@@ -138,7 +162,8 @@ all ports in ``shift``          4.0 ns       4.0 ns       shift clock, 10 ns
 
 A beat is transferred at a rising edge of ``clk`` where ``opd_valid`` and
 ``opd_ready`` are both high. The source must hold a beat until it is taken.
-``opd_ready`` may change while ``opd_valid`` is low.
+``opd_ready`` is registered and may rise or fall in any cycle, also while
+``opd_valid`` is high. A beat offered while it is low waits.
 
 4.2 Token and batch format
 --------------------------
@@ -150,12 +175,13 @@ shape and the lanes of the active mask in ascending order, a token is:
 2. for each active lane k, ceil(M/16) gradient beats of lane k's channels
    0..15 then 16..31.
 
-``opd_last`` is high on the last beat of the batch's last token. Set on any
-other beat, it is ignored. A batch of one token is allowed.
+The engine reads ``opd_last`` only on the last beat of a token. There it
+ends the batch after that token. On any other beat it is ignored. A batch of
+one token is allowed.
 
 Channels at or above ``K`` (activations) or ``M`` (gradients) are ignored.
-An operand that is +0, -0 or subnormal is a zero and adds nothing. Inf and NaN
-operands are accumulated as section 8 says.
+An operand whose exponent field is zero (+0, -0 or subnormal) is a zero and
+adds nothing. Inf and NaN operands are accumulated as section 8 says.
 
 5. Drain port
 =============
@@ -165,7 +191,7 @@ operands are accumulated as section 8 says.
 
 A beat is transferred at a rising edge of ``clk`` where ``drn_valid`` and
 ``drn_ready`` are both high. Once ``drn_valid`` is high it stays high, with
-the beat unchanged, until the beat is taken.
+the beat unchanged, until the beat is taken or the ``clk`` domain is reset.
 
 Each accepted batch drains as exactly ``M*K`` beats, in row-major order. Beat
 ``n = i*K + j`` carries ``W[i][j]`` of lane k in ``drn_data[32k+31:32k]`` for
@@ -180,8 +206,12 @@ A lane starts to drain once it has taken the end of its last token and every
 product of the batch has been written to its banks. A beat leaves when every
 active lane has its word ready. With ``drn_ready`` held high, a full 32 x 32
 tile takes 1024 cycles. A lane's banks hold one tile, so a lane accumulates
-the next batch only after its drain has read every entry. Operands of later
-batches are accepted meanwhile, until the lanes' stream buffers are full.
+the next batch only after its drain has read every entry.
+
+Operands of later batches are accepted meanwhile, until the lanes' stream
+buffers are full. Batches drain in the order in which they were accepted. At
+most 63 batches can be accepted and not yet fully drained, and ``opd_ready``
+stays low while 63 are.
 
 6. Register port
 ================
@@ -199,14 +229,18 @@ The register port is a four-phase handshake on ``rp_clk``:
 4. The engine lowers ``rp_ack``. The next request may start once ``rp_ack``
    is low.
 
-A write is acknowledged only once its value has reached the ``clk`` domain.
-A read returns the value of the ``rp_clk`` copy of the register. Requests are
-served one at a time in the order the master makes them.
+A read is acknowledged at the first ``rp_clk`` edge that samples ``rp_req``
+high, and returns the value of the ``rp_clk`` copy of the register. A write
+is acknowledged only once the copy that carries it has been taken by the
+``clk`` domain, together with a status snapshot taken after its arrival
+(section 6.3). Requests are served one at a time in the order the master
+makes them.
 
 6.2 Register map
 ----------------
 
-Addresses not listed read as zero and ignore writes.
+The registers are listed below. Addresses not listed read as zero and ignore
+writes.
 
 =======  =============  ======  ================================================  ==============
 Address  Name           Access  Fields                                            Reset
@@ -223,15 +257,19 @@ Address  Name           Access  Fields                                          
 =======  =============  ======  ================================================  ==============
 
 A write to ``SHAPE`` with M or K outside 1..32, or with a zero lane mask, is
-dropped and sets ``STATUS.cfg_error``. Unused bits read as zero.
+dropped as a whole and sets ``STATUS.cfg_error``. Unused bits read as zero
+and ignore writes. Writes to ``ID`` and ``CODES`` are ignored.
 
-The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it.
+Writing 1 to a sticky bit of ``STATUS`` clears it, and writing 0 leaves it.
+The ``STATUS`` bits are listed below.
 
 ===  ==================  ======  ===================================================
 Bit  Name                Kind    Set when
 ===  ==================  ======  ===================================================
-0    ``shape_pending``   level   a written shape or mask is not yet applied
-1    ``busy``            level   an accepted batch has not fully drained
+0    ``shape_pending``   level   the shape or lane mask last written is not yet
+                                 applied
+1    ``busy``            level   a batch is partly accepted, or an accepted batch
+                                 has not had its ``drn_last`` beat taken
 2    ``sensor_late``     sticky  a capture found ``DONE`` low
 3    ``cfg_error``       sticky  a ``SHAPE`` write was dropped
 4    ``thr_req``         level   the throttle request is high
@@ -239,19 +277,29 @@ Bit  Name                Kind    Set when
 6    ``supply_trip``     level   the supply comparison is tripped
 ===  ==================  ======  ===================================================
 
-Level bits and ``CODES`` are copies taken in the ``clk`` domain and are at
-most 1 us old when read.
+``busy`` does not include the bank clear after reset. ``cfg_error`` is kept
+in the ``rp_clk`` domain, and the other bits come from the ``clk`` domain. Level
+bits and ``CODES`` are copies taken in the ``clk`` domain and are at most
+1 us old when read.
 
 6.3 Crossing between the domains
 --------------------------------
 
 The ``rp_clk`` domain holds the registers. It sends a full copy of ``SHAPE``,
-``CONTROL``, ``THERMAL``, ``SUPPLY`` and a clear count to the ``clk`` domain
-over a four-phase request/acknowledge handshake with two-flop synchronisers
-and held data, and starts a new copy as soon as the last one completes. The
-``clk`` domain sends status and codes back the same way. Because every
-transfer is a full copy, a transfer repeated or cut short by a reset of one
-side changes nothing.
+``CONTROL``, ``THERMAL``, ``SUPPLY`` and a clear flag for ``sensor_late`` to
+the ``clk`` domain over a four-phase request/acknowledge handshake with
+two-flop synchronisers and held data, and starts a new copy as soon as the
+last one completes. Registers change only between copies. The ``clk`` domain
+takes a status snapshot three ``clk`` cycles after it takes a copy and
+returns it with the acknowledge. Because every transfer is a full copy, a
+transfer repeated or cut short by a reset of one side changes nothing:
+
+* A reset of the ``clk`` domain during a copy discards it. The copy is taken
+  again once the domain leaves reset, and a write waiting for its
+  acknowledge is acknowledged then.
+* A reset of the ``rp_clk`` domain during a copy abandons it. The next copy
+  starts only after the ``clk`` side has lowered its acknowledge, and carries
+  the reset values and the clear flag.
 
 6.4 When a write takes effect
 -----------------------------
@@ -260,11 +308,12 @@ side changes nothing.
   when they arrive.
 * A sticky-bit clear takes effect when it arrives.
 * A change of ``SHAPE`` (rows, columns or lane mask) is pending until the
-  engine is empty: every accepted batch fully drained and no batch partly
-  accepted. While a change is pending, ``opd_ready`` falls at the next batch
-  boundary (at once if no batch is partly accepted, else after the beat with
-  ``opd_last``) and stays low until the change is applied. Batches accepted
-  before the change keep the old shape to the end of their drain.
+  engine is empty: every accepted batch fully drained, no batch partly
+  accepted and every lane idle. While a change is pending, ``opd_ready``
+  falls at the next batch boundary (at once if no batch is partly accepted,
+  else after the beat that ends the batch) and stays low until the change is
+  applied. Batches accepted before the change keep the old shape to the end
+  of their drain.
 
 7. Sensor and throttle
 ======================
@@ -284,29 +333,51 @@ falling edge of ``CLK``.
 7.2 Conversion clock and capture
 --------------------------------
 
-``cnv_clk`` is ``clk`` divided by 32, high for 16 cycles and low for 16.
-The divider resets with ``cnv_clk`` high. ``cnv_clk`` runs while
-``CONTROL.sensor_enable`` is set and stops high otherwise.
+``cnv_clk`` is ``clk`` divided by 32, high for 16 cycles and low for 16. The
+divider runs from reset, which it leaves with ``cnv_clk`` high. A clock gate
+behind the divider lets ``cnv_clk`` run or holds it high.
 
-* ``EN`` and ``SEL`` change only at a rising edge of ``cnv_clk``. ``SEL``
-  alternates, thermal first after reset or enable.
-* A falling edge of ``cnv_clk`` with ``EN`` high arms a capture. The capture
-  takes ``CODE`` and ``DONE`` at the 15th ``clk`` edge after that falling
-  edge, 16.0 ns later. An unarmed capture loads nothing.
+* ``CONTROL.sensor_enable`` is sampled once a period, in the middle of the
+  high half. When it is found set, ``cnv_clk`` falls at the end of that high
+  half and runs on. When it is found clear, ``cnv_clk`` runs until a rising
+  edge has driven ``EN`` low, and then stops high.
+* ``EN`` and ``SEL`` come from registers clocked by the rising edge of
+  ``cnv_clk``, so they change only at that edge. They have no reset, so they
+  are undefined from reset until the first rising edge of ``cnv_clk``.
+  ``SEL`` alternates, thermal first whenever ``EN`` was low in the period
+  before.
+* A falling edge of ``cnv_clk`` arms a capture only if the preceding rising
+  edge drove ``EN`` high. The first falling edge after the clock starts
+  therefore arms nothing, and an unarmed capture loads nothing.
+* An armed capture takes ``CODE`` and ``DONE`` at the 15th ``clk`` edge after
+  the falling edge, 16.0 ns later.
 * If ``DONE`` is high, the code is stored as the thermal or supply code,
-  according to the ``SEL`` value that was sampled. If ``DONE`` is low, the
-  old code is kept and ``STATUS.sensor_late`` is set.
+  according to the ``SEL`` value of that conversion, and its valid bit in
+  ``CODES`` is set. If ``DONE`` is low, the old code is kept and
+  ``STATUS.sensor_late`` is set.
+* Clearing ``CONTROL.sensor_enable`` completes the conversion in progress,
+  and at most one more that was set up before the enable was sampled clear.
+  Both are captured and stored as above. Stored codes and their valid bits
+  are kept while the sensor is off, and are cleared only by a reset of the
+  ``clk`` domain.
 
 7.3 Throttle
 ------------
 
-Each stored code is compared, as a signed number, with its thresholds:
+Each stored code with its valid bit set is compared, as a signed number, with
+its thresholds:
 
 * thermal: tripped when code >= trip; released when code < release;
 * supply: tripped when code <= trip; released when code > release.
 
+The comparison is made in every ``clk`` cycle on the stored code, so a new
+threshold takes effect without a new conversion, and the tripped or released
+state is kept across a threshold change until the new threshold decides
+otherwise. A code whose valid bit is clear is never tripped.
+
 ``thr_req`` is registered on ``clk`` and is high while either comparison is
-tripped and ``CONTROL.throttle_enable`` is set. It is low in reset and never
+tripped and ``CONTROL.throttle_enable`` is set. It follows a stored code at
+the third ``clk`` edge after the capture edge. It is low in reset and never
 unknown after reset.
 
 8. Numerics
@@ -316,10 +387,15 @@ unknown after reset.
   exponent range. A product of magnitude 2^128 or more is infinite. A product
   below 2^-126 in magnitude is zero with the product's sign.
 * Each tile entry adds its products one token at a time, in token order. The
-  sum is rounded to nearest, ties to even. A rounded sum below 2^-126 in
+  sum is rounded to nearest, ties to even. A rounded sum of magnitude 2^128
+  or more is infinite with the sum's sign. A rounded sum below 2^-126 in
   magnitude is zero with the sum's sign. An exact zero sum of two nonzero
   terms is +0.
-* Infinities follow IEEE 754. Any NaN result is the quiet NaN 0x7FC0_0000.
+* A sum of two zeros is -0 only if both are -0, as in IEEE 754. An entry at
+  -0 plus a product that underflowed to +0 therefore becomes +0. A zero
+  product leaves a nonzero entry unchanged.
+* Infinities follow IEEE 754. The sum of two infinities of opposite sign is
+  NaN. Any NaN result is the quiet NaN 0x7FC0_0000.
 * Entries start at +0.
 
 The reference model gives the exact drained beats for any operand stream,
@@ -338,13 +414,13 @@ Port                   Dir    Description
 ``clk``                in     core clock
 ``rst_n``              in     synchronous reset, active low
 ``act_valid``          in     activation stream word valid
-``act_ready``          out    room for at least 8 more activation words
+``act_ready``          out    buffer below its threshold (section 9.2)
 ``act_data[63:0]``     in     activation stream word
 ``grd_valid``          in     gradient stream word valid
-``grd_ready``          out    room for at least 8 more gradient words
+``grd_ready``          out    buffer below its threshold (section 9.2)
 ``grd_data[63:0]``     in     gradient stream word
 ``ldr_valid``          out    drain word valid
-``ldr_ready``          in     room for at least 8 more drain words
+``ldr_ready``          in     receiver has room for at least 8 more drain words
 ``ldr_data[31:0]``     out    drain word, FP32
 ``cfg_rows[5:0]``      in     tile rows M, 1..32
 ``cfg_cols[5:0]``      in     tile columns K, 1..32
@@ -360,6 +436,7 @@ Port                   Dir    Description
 
 Both streams carry 64-bit words. A vector is a header word followed by
 ceil(n/4) data words, where n is the number of ones in the header's bitmap.
+The word formats are listed below.
 
 =========  ==============================================================
 Word       Bits
@@ -370,28 +447,134 @@ data       four BF16 nonzeros in ascending channel order, the first in
 end        [33] set, all other bits zero
 =========  ==============================================================
 
-After the beat with ``opd_last``, an end word follows the batch's last vector
+After the beat that ends a batch, an end word follows the batch's last vector
 in the activation stream and in each active lane's gradient stream.
+
+The lane pairs the n-th vector of its activation stream with the n-th vector
+of its gradient stream, and an end word with an end word. The sender must
+therefore send the same number of vectors on both streams before each end
+word. The lane does not mask bitmap bits at or above ``cfg_cols`` or
+``cfg_rows``. The sender must leave them clear.
 
 9.2 Flow control
 ----------------
 
 A lane takes a stream word in every cycle in which ``act_valid`` (or
-``grd_valid``) is high. ``act_ready`` and ``grd_ready`` are registered. A
-lane drives them high only while at least 8 words of its buffer are free,
-counting words already sent, so a sender may keep up to 8 words in flight
-after the signal falls. The sender starts a word only while it sees ready
-high. ``ldr_ready`` works the same way in the other direction: the lane sends
-a drain word in a cycle only while it last saw ``ldr_ready`` high, with at
-most 8 words in flight.
+``grd_valid``) is high, whatever its ready output. ``act_ready`` and
+``grd_ready`` are registered. A lane drives one of them high only while at
+most 54 of the 64 words of that stream's buffer are in use, counting the word
+in the lane's input register. The buffer then still has room for the word on
+the port at that edge and for 8 more, so a sender may keep up to 8 words in
+flight after it sees ready low. The sender starts a word only while it sees
+ready high. Ready may be high during the bank clear after reset, and words
+taken then wait in the buffer.
+
+``ldr_ready`` works the other way. The lane starts a drain word's bank read
+only in a cycle after an edge at which its input register took ``ldr_ready``
+high, and a word reaches ``ldr_valid`` three cycles after its read starts.
+After the receiver lowers ``ldr_ready``, at most 4 more drain words arrive.
+The receiver must keep ``ldr_ready`` high only while it has room for 8 more
+words. In the top, each lane's drain queue is 14 words deep and keeps
+``ldr_ready`` high while it holds at most 5 words, which leaves room for 9.
 
 9.3 Bank map and drain
 ----------------------
 
 Entry (i, j) of the tile is in bank ``(j>>1) & 3``, word ``4i + (j>>3)``, half
 ``j & 1`` (bits 31:0 for 0). A lane drains its entries in row-major order
-over ``i < cfg_rows`` and ``j < cfg_cols``, one word a cycle, and writes zero
-behind each read.
+over ``i < cfg_rows`` and ``j < cfg_cols``, one word a cycle while
+``ldr_ready`` allows, and writes zero behind each read. It starts the drain
+once it has taken the end words of both streams and its last bank write is
+done. It starts on the next batch only after the drain has read every
+entry, although it keeps taking that batch's words into its buffers.
 
-After ``rst_n`` rises the lane zeroes all banks in 128 cycles with
-``lane_busy`` high.
+``cfg_rows`` and ``cfg_cols`` are registered in the lane and used by the
+drain. They may change only while ``lane_busy`` is low, at least two cycles
+before the next batch's first stream word.
+
+9.4 Lane reset
+--------------
+
+``rst_n`` is synchronous and registered inside the lane. Its minimum low time
+is 3 ``clk`` cycles. While it is low, ``act_ready``, ``grd_ready`` and
+``ldr_valid`` are low, ``lane_busy`` is high, and stream words sent are
+dropped. After ``rst_n`` rises the lane zeroes all banks in 128 cycles with
+``lane_busy`` high, and sends no drain word meanwhile.
+
+10. Requests that meet
+======================
+
+The outcome of every case in which two requests can meet on one register,
+bit, port or buffer is listed below. Where the order is free, the table says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - W1C write of ``STATUS.sensor_late`` arrives in the ``clk`` cycle of a
+       capture with ``DONE`` low
+     - The bit stays set. A late capture after the clear sets it again.
+   * - W1C write and setting of ``STATUS.cfg_error``
+     - They cannot meet: both come from register writes, which are served
+       one at a time, in the master's order.
+   * - W1C write of a sticky bit that is clear, or a 0 written to it
+     - No effect.
+   * - Read right after a write
+     - A register returns the value written. ``STATUS`` shows the write's
+       effect in the ``clk`` domain (a pending shape, an applied one if the
+       engine was empty, or a cleared sticky bit), because the write is
+       acknowledged with a snapshot taken after its arrival.
+   * - ``SHAPE`` written while a change is pending
+     - The new value replaces the pending one. Only the value held when the
+       engine becomes empty is applied. A write of the shape already applied
+       cancels the pending change, and ``opd_ready`` returns.
+   * - ``SHAPE`` change arrives in the cycle in which the first beat of a
+       batch is accepted
+     - That batch keeps the old shape. The change waits for its drain.
+   * - ``SHAPE`` written to an empty engine
+     - Applied at the second ``clk`` edge after it arrives, with
+       ``opd_ready`` low for two cycles. A read after the write shows it
+       applied.
+   * - Request made while the ``rp_clk`` domain is in reset
+     - Not acknowledged. A request still held when the domain leaves reset
+       is served then, as a new request.
+   * - Write in progress when the ``rp_clk`` domain is reset
+     - Lost. The register keeps its reset value.
+   * - Write in progress when the ``clk`` domain alone is reset
+     - Acknowledged after the ``clk`` domain leaves reset (section 6.3).
+   * - Operand beat offered in the first cycle after a reset
+     - Waits for ``opd_ready`` (section 2.3).
+   * - ``opd_ready`` falls while a beat is offered
+     - The beat waits, and nothing is taken.
+   * - ``opd_last`` on a beat that is not a token's last
+     - Ignored.
+   * - Two or more batches accepted before the first has drained
+     - Accumulation of each waits for the drain before it. Drains come out
+       in order of acceptance (section 5.2).
+   * - Drain words of different lanes for one beat
+     - The order in which lanes send them is free. The beat leaves once
+       every active lane's word is there (section 5.2).
+   * - Drain beat offered when the ``clk`` domain enters reset
+     - Withdrawn, and lost with the rest of the batch.
+   * - End word at the head of one lane stream, a vector at the head of the
+       other
+     - The lane waits and makes no progress. The sender must not cause it
+       (section 9.1).
+   * - Stream word sent to a lane in reset
+     - Dropped.
+   * - Stream word sent to a lane during its bank clear
+     - Taken and kept, and used after the clear.
+   * - ``CONTROL.sensor_enable`` cleared during a conversion
+     - The conversion completes and is stored, and one more may follow
+       (section 7.2). ``sensor_late`` is not set by the disable.
+   * - ``CONTROL.sensor_enable`` set again before ``cnv_clk`` has stopped
+     - The clock runs on. ``SEL`` starts with thermal if ``EN`` was low in
+       the period before.
+   * - ``THERMAL`` or ``SUPPLY`` written while tripped
+     - The tripped state is kept and compared with the new values from the
+       next ``clk`` cycle (section 7.3).
+   * - ``CONTROL.throttle_enable`` cleared while a comparison is tripped
+     - ``thr_req`` falls. The trip bits of ``STATUS`` stay as they are.
