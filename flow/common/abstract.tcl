@@ -9,10 +9,18 @@
 #   ABSTRACT_CORNER  corner name, also the suffix of the Liberty file
 #   ABSTRACT_DIR     output folder; the LEF is written with the slow corner
 #   ABSTRACT_CLOCKS  'ideal' before the clock tree, 'propagated' after it
+#   ABSTRACT_SPEF    optional: extracted parasitics of a routed database,
+#                    in place of the placement estimate
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
+
+# With the tree built, the SDC's port budgets count from the registers'
+# mean clock arrival.
+if { $::env(ABSTRACT_CLOCKS) == "propagated" } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -24,7 +32,11 @@ set design $::env(DESIGN_NAME)
 if { $::env(ABSTRACT_CLOCKS) == "propagated" } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" } {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]

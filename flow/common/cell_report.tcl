@@ -12,10 +12,12 @@ set stem  [file rootname $::env(REPORT_ODB)]
 # Count by kind and threshold voltage
 # ----------------------------------------------------------------------------
 # Taps and fill are physical only and count apart from the logic cells.
-set counts [dict create cells 0 macros 0 taps 0 flops 0 scan_flops 0 \
+# Filler cells only close the rows, so they stay out of the utilisation.
+set counts [dict create cells 0 macros 0 taps 0 fill 0 flops 0 scan_flops 0 \
   clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0]
 set cell_area  0.0
 set tap_area   0.0
+set fill_area  0.0
 set macro_area 0.0
 
 proc add_count { key } {
@@ -33,7 +35,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + $area }]
     continue
   }
-  if { [$master getType] in { CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST } } {
+  if { [$master getType] == "CORE_SPACER" } {
+    add_count fill
+    set fill_area [expr { $fill_area + $area }]
+    continue
+  }
+  if { [$master getType] in { CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST } } {
     add_count taps
     set tap_area [expr { $tap_area + $area }]
     continue
@@ -78,10 +85,12 @@ foreach vt { LVT RVT SLVT } {
   set share [expr { $total > 0 ? 100.0 * [dict get $counts $vt] / $total : 0.0 }]
   puts $report [format "  %-28s %10d  %5.1f %%" "  $vt" [dict get $counts $vt] $share]
 }
-puts $report [format "  %-28s %10d" "taps and fill" [dict get $counts taps]]
+puts $report [format "  %-28s %10d" "taps" [dict get $counts taps]]
+puts $report [format "  %-28s %10d" "filler cells" [dict get $counts fill]]
 puts $report [format "  %-28s %10d" "macros" [dict get $counts macros]]
 puts $report [format "  %-28s %10.1f um2" "logic cell area" $cell_area]
 puts $report [format "  %-28s %10.1f um2" "tap area" $tap_area]
+puts $report [format "  %-28s %10.1f um2" "filler area" $fill_area]
 puts $report [format "  %-28s %10.1f um2" "macro area" $macro_area]
 if { $core_area > 0 } {
   puts $report [format "  %-28s %10.3f x %.3f um" "outline" \

@@ -33,10 +33,13 @@ REGFILE_LIBS = $(foreach name,$(REGFILES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS = $(foreach name,$(REGFILES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(REGFILE_LIBS)
 
-# The register files have a typical view only; it stands in both corners.
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIBS)
+# The register files have a typical view only; it stands in every corner.
+# The flow repairs at the slow and fast corners; the typical one serves the
+# lane's typical timing view.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(REGFILE_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(REGFILE_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REGFILE_LIBS)
 
 # The register files have no layout; the GDS merge must accept that.
 export GDS_ALLOW_EMPTY = fake.*
@@ -77,3 +80,5 @@ export SCAN_END_EXCLUDE = *stage1*
 # Kept apart, so that a change there restarts the flow from that stage only.
 include $(LANE_FLOW_DIR)/floorplan.mk
 include $(LANE_FLOW_DIR)/place.mk
+include $(LANE_FLOW_DIR)/cts.mk
+include $(LANE_FLOW_DIR)/route.mk

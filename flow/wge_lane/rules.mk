@@ -2,7 +2,8 @@
 # rules.mk    Make targets of the lane partition wge_lane
 # ============================================================================
 # Each stage keeps its database under $(LANE_WORK) and reruns only when its
-# own inputs change: lane-synth, lane-floorplan, lane-place, lane-abstract.
+# own inputs change: lane-synth, lane-floorplan, lane-place, lane-cts,
+# lane-grt, lane-route, lane-final, lane-abstract.
 
 LANE_FLOW    := $(ROOT)/flow/wge_lane
 LANE_CONFIG  := $(LANE_FLOW)/config.mk
@@ -20,7 +21,9 @@ LANE_VIEWS_SDC ?= $(ROOT)/sdc/wge_lane_views.sdc
 LANE_SDC_FILES  = $(LANE_SDC) $(wildcard $(dir $(LANE_SDC))wge_lane_*)
 LANE_RTL        = $(wildcard $(LANE_RTL_DIR)/wge_lane*.sv) \
                   $(addprefix $(ROOT)/rtl/,wge_bank_ram.sv wge_stream_ram.sv wge_sync.sv wge_clock_gate.sv)
-LANE_VARS       = LANE_RTL_DIR=$(LANE_RTL_DIR) LANE_SDC=$(LANE_SDC)
+# The lane runs on eight threads whatever the shared default.
+LANE_CORES     ?= 8
+LANE_VARS       = LANE_RTL_DIR=$(LANE_RTL_DIR) LANE_SDC=$(LANE_SDC) NUM_CORES=$(LANE_CORES)
 
 # $(call lane_flow,TARGETS,DONT_USE)
 lane_flow = $(call orfs,$(LANE_CONFIG),$(LANE_WORK),$(1),$(LANE_VARS) DONT_USE_CELLS='$(2)')
@@ -29,10 +32,11 @@ lane_flow = $(call orfs,$(LANE_CONFIG),$(LANE_WORK),$(1),$(LANE_VARS) DONT_USE_C
 lane_script = $(call lane_flow,run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3),$(DONT_USE_PNR)) \
                 > $(LANE_LOGS)/$(2).make.log 2>&1 || { tail -30 $(LANE_LOGS)/$(2).make.log; exit 1; }
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-abstract lane-image
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route \
+        lane-final lane-abstract lane-image
 
-# The flow currently goes as far as placement and the abstract.
-lane: lane-abstract lane-image
+# Synthesis to GDS, the views for the top and the layout pictures
+lane: lane-place lane-cts lane-grt lane-final lane-abstract lane-image
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -68,47 +72,133 @@ $(LANE_WORK)/floorplan.odb: $(LANE_WORK)/synth.v $(LANE_FLOW)/floorplan.mk \
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-lane-place: $(LANE_WORK)/placed.odb
+# The reports of each stage are targets of their own, so that a change in
+# a report script redoes the report and not the stage.
+lane-place: $(LANE_WORK)/placed.odb $(LANE_WORK)/place_timing.txt $(LANE_WORK)/place_cells.txt
 
 $(LANE_WORK)/placed.odb: $(LANE_WORK)/floorplan.odb $(LANE_FLOW)/place.mk \
                          $(LANE_FLOW)/placement.tcl $(LANE_FLOW)/place_repair.tcl \
-                         $(COMMON_FLOW)/scan_stitch.tcl \
-                         $(COMMON_FLOW)/timing_report.tcl $(LANE_FUNC_SDC) \
-                         $(COMMON_FLOW)/cell_report.tcl
+                         $(COMMON_FLOW)/scan_stitch.tcl
 	rm -f $(LANE_RESULTS)/3_*
 	$(call lane_flow,do-place,$(DONT_USE_PNR)) \
 	  > $(LANE_LOGS)/place.make.log 2>&1 || { tail -30 $(LANE_LOGS)/place.make.log; exit 1; }
-	$(call lane_script,$(COMMON_FLOW)/timing_report.tcl,3_6_timing_report,REPORT_ODB=3_place.odb CORNERS=slow REPORT_SDC=$(LANE_FUNC_SDC))
-	$(call lane_script,$(COMMON_FLOW)/cell_report.tcl,3_7_cell_report,REPORT_ODB=3_place.odb)
-	cp $(LANE_REPORTS)/3_place.timing.txt $(LANE_WORK)/place_timing.txt
-	cp $(LANE_REPORTS)/3_place.cells.txt $(LANE_WORK)/place_cells.txt
 	cp $(LANE_REPORTS)/scan_chains.txt $(LANE_WORK)/scan_chains.txt
 	cp $(LANE_RESULTS)/3_place.odb $@
 
-# ----------------------------------------------------------------------------
-# Layout picture
-# ----------------------------------------------------------------------------
-lane-image: $(LANE_WORK)/wge_lane_placed.png
+$(LANE_WORK)/place_timing.txt: $(LANE_WORK)/placed.odb $(COMMON_FLOW)/timing_report.tcl $(LANE_FUNC_SDC)
+	$(call lane_script,$(COMMON_FLOW)/timing_report.tcl,3_6_timing_report,REPORT_ODB=3_place.odb CORNERS=slow REPORT_SDC=$(LANE_FUNC_SDC))
+	cp $(LANE_REPORTS)/3_place.timing.txt $@
 
-$(LANE_WORK)/wge_lane_placed.png: $(LANE_WORK)/placed.odb $(COMMON_FLOW)/layout_image.tcl
-	$(call layout_image,$(LANE_WORK)/image.log,IMAGE_ODB=$< IMAGE_PNG=$@)
-	mkdir -p $(ROOT)/doc/images
-	cp $@ $(ROOT)/doc/images/wge_lane_placed.png
+# $(LANE_WORK)/STAGE_cells.txt: cell count, Vt mix and utilisation of a stage
+$(LANE_WORK)/place_cells.txt: $(LANE_WORK)/placed.odb $(COMMON_FLOW)/cell_report.tcl
+	$(call lane_script,$(COMMON_FLOW)/cell_report.tcl,3_7_cell_report,REPORT_ODB=3_place.odb)
+	cp $(LANE_REPORTS)/3_place.cells.txt $@
 
 # ----------------------------------------------------------------------------
-# Abstract for the top
+# Clock tree
 # ----------------------------------------------------------------------------
-# One session a corner: with both corners loaded, the fast model would take
-# the slow corner's clock-to-output.
+# Tree, register-file clocks, constraints against the tree, setup and hold
+# repair at both corners (cts.mk)
+lane-cts: $(LANE_WORK)/cts.odb $(LANE_WORK)/cts_cells.txt
+
+$(LANE_WORK)/cts.odb: $(LANE_WORK)/placed.odb $(LANE_FLOW)/cts.mk \
+                      $(LANE_FLOW)/cts_prepare.tcl $(LANE_FLOW)/cts_repair.tcl \
+                      $(COMMON_FLOW)/timing_summary.tcl $(LANE_SDC_FILES)
+	rm -f $(LANE_RESULTS)/4_* $(LANE_REPORTS)/4_*
+	$(call lane_flow,do-cts,$(DONT_USE_PNR)) \
+	  > $(LANE_LOGS)/cts.make.log 2>&1 || { tail -30 $(LANE_LOGS)/cts.make.log; exit 1; }
+	cp $(LANE_REPORTS)/4_cts_summary.txt $(LANE_WORK)/cts_summary.txt
+	cp $(LANE_RESULTS)/4_cts.odb $@
+
+$(LANE_WORK)/cts_cells.txt: $(LANE_WORK)/cts.odb $(COMMON_FLOW)/cell_report.tcl
+	$(call lane_script,$(COMMON_FLOW)/cell_report.tcl,4_2_cell_report,REPORT_ODB=4_cts.odb)
+	cp $(LANE_REPORTS)/4_cts.cells.txt $@
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing is judged on its own: the flow stops there when routing
+# overflows, before the long detailed routing.
+lane-grt: $(LANE_WORK)/grt.odb
+
+$(LANE_WORK)/grt.odb: $(LANE_WORK)/cts.odb $(LANE_FLOW)/route.mk \
+                      $(COMMON_FLOW)/grt_summary.tcl $(COMMON_FLOW)/timing_summary.tcl
+	rm -f $(LANE_RESULTS)/5_* $(LANE_REPORTS)/5_* $(LANE_REPORTS)/congestion*.rpt
+	$(call lane_flow,do-5_1_grt,$(DONT_USE_PNR)) \
+	  > $(LANE_LOGS)/grt.make.log 2>&1 || { tail -30 $(LANE_LOGS)/grt.make.log; exit 1; }
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LANE_LOGS)/5_1_grt.log \
+	  | tail -12 > $(LANE_WORK)/grt_congestion.txt
+	cat $(LANE_WORK)/grt_congestion.txt
+	cp $(LANE_REPORTS)/5_1_grt_summary.txt $(LANE_WORK)/grt_summary.txt
+	cp $(LANE_RESULTS)/5_1_grt.odb $@
+
+# Detailed routing, the antenna check and filler cells
+lane-route: $(LANE_WORK)/routed.odb
+
+$(LANE_WORK)/routed.odb: $(LANE_WORK)/grt.odb
+	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.*
+	$(call lane_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DONT_USE_PNR)) \
+	  > $(LANE_LOGS)/route.make.log 2>&1 || { tail -30 $(LANE_LOGS)/route.make.log; exit 1; }
+	cp $(LANE_RESULTS)/5_route.odb $@
+
+# ----------------------------------------------------------------------------
+# Final database, extraction, reports and GDS
+# ----------------------------------------------------------------------------
+# The final report draws its pictures with the GUI off screen.
+lane-final: $(LANE_WORK)/final.gds $(LANE_WORK)/final_cells.txt
+
+$(LANE_WORK)/final.odb: $(LANE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl
+	rm -f $(LANE_RESULTS)/6_*
+	$(call lane_flow,do-final,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
+	  > $(LANE_LOGS)/final.make.log 2>&1 || { tail -30 $(LANE_LOGS)/final.make.log; exit 1; }
+	cp $(LANE_REPORTS)/6_final_summary.txt $(LANE_WORK)/final_summary.txt
+	cp $(LANE_RESULTS)/6_final.v $(LANE_WORK)/final.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_WORK)/final.spef
+	cp $(LANE_RESULTS)/6_final.odb $@
+
+$(LANE_WORK)/final_cells.txt: $(LANE_WORK)/final.odb $(COMMON_FLOW)/cell_report.tcl
+	$(call lane_script,$(COMMON_FLOW)/cell_report.tcl,6_2_cell_report,REPORT_ODB=6_final.odb)
+	cp $(LANE_REPORTS)/6_final.cells.txt $@
+
+$(LANE_WORK)/final.gds: $(LANE_WORK)/final.odb
+	$(call lane_flow,do-gds,$(DONT_USE_PNR)) \
+	  > $(LANE_LOGS)/gds.make.log 2>&1 || { tail -30 $(LANE_LOGS)/gds.make.log; exit 1; }
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+lane-image: $(ROOT)/doc/images/wge_lane_placed.png $(ROOT)/doc/images/wge_lane_routed.png
+
+$(ROOT)/doc/images/wge_lane_placed.png: $(LANE_WORK)/placed.odb $(COMMON_FLOW)/layout_image.tcl
+	$(call layout_image,$(LANE_WORK)/image.log,IMAGE_ODB=$< IMAGE_PNG=$(LANE_WORK)/wge_lane_placed.png)
+	mkdir -p $(dir $@)
+	cp $(LANE_WORK)/wge_lane_placed.png $@
+
+$(ROOT)/doc/images/wge_lane_routed.png: $(LANE_WORK)/final.odb $(COMMON_FLOW)/layout_image.tcl
+	$(call layout_image,$(LANE_WORK)/image_routed.log,IMAGE_ODB=$< IMAGE_PNG=$(LANE_WORK)/wge_lane_routed.png IMAGE_ROUTING=1 IMAGE_PIXELS=800)
+	mkdir -p $(dir $@)
+	cp $(LANE_WORK)/wge_lane_routed.png $@
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# From the final database and its extracted parasitics, with the clock
+# propagated, so that every arc carries the tree's insertion delay and the
+# top can balance its own tree to it. One session a corner: with several
+# corners loaded, the fast model would take the slow corner's
+# clock-to-output and hide hold at the top. The LEF is written with the
+# slow corner.
 LANE_ABSTRACT := $(LANE_WORK)/abstract
+LANE_CORNERS  := slow typical fast
 
-lane-abstract: $(LANE_ABSTRACT)/wge_lane.lef \
-               $(LANE_ABSTRACT)/wge_lane_slow.lib $(LANE_ABSTRACT)/wge_lane_fast.lib
+lane-abstract: $(LANE_ABSTRACT)/wge_lane.lef $(LANE_CORNERS:%=$(LANE_ABSTRACT)/wge_lane_%.lib)
 
-$(LANE_ABSTRACT)/wge_lane_%.lib: $(LANE_WORK)/placed.odb $(COMMON_FLOW)/abstract.tcl $(LANE_VIEWS_SDC)
+$(LANE_ABSTRACT)/wge_lane_%.lib: $(LANE_WORK)/final.odb $(COMMON_FLOW)/abstract.tcl $(LANE_SDC_FILES)
 	mkdir -p $(LANE_ABSTRACT)
 	$(call lane_script,$(COMMON_FLOW)/abstract.tcl,7_abstract_$*, \
 	  CORNERS=$* ABSTRACT_ODB=$< ABSTRACT_DIR=$(LANE_ABSTRACT) ABSTRACT_CORNER=$* \
-	  ABSTRACT_SDC=$(LANE_VIEWS_SDC) ABSTRACT_CLOCKS=ideal)
+	  ABSTRACT_SDC=$(LANE_VIEWS_SDC) ABSTRACT_CLOCKS=propagated \
+	  ABSTRACT_SPEF=$(LANE_WORK)/final.spef)
 
 $(LANE_ABSTRACT)/wge_lane.lef: $(LANE_ABSTRACT)/wge_lane_slow.lib
