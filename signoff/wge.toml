@@ -1,7 +1,9 @@
 # ============================================================================
 # wge.toml    Sign-off configuration of the engine top
 # ============================================================================
-include = "signoff/wge.limits.toml"
+# The drop analysis is fed at the bump pads: wge_bumps.toml holds their
+# footprints on the M9 straps, written by flow/wge/bumps.tcl (make top-bumps).
+include = ["signoff/wge.limits.toml", "signoff/wge_bumps.toml"]
 design  = "design.json"
 
 [files]

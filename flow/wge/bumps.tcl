@@ -176,7 +176,7 @@ if {[info exists ::env(WGE_BUMP_FILE)]} {
   close $out
 
   set out [open [file rootname $::env(WGE_BUMP_FILE)].toml w]
-  puts $out "# Feed points on the M9 straps under each bump pad"
+  puts $out "# Feed points on the M9 straps under each bump pad, written by\n# flow/wge/bumps.tcl (make top-bumps) from the floorplan's grid"
   puts $out "\[power\]"
   dict for {net points} $sources {
     puts $out "sources.$net = \[[join $points {, }]\]"

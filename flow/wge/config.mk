@@ -17,6 +17,7 @@ LANE_ABSTRACT ?= $(WGE_BUILD)/wge_lane/abstract
 LANE_LEF      ?= $(LANE_ABSTRACT)/wge_lane.lef
 LANE_LIB_SLOW ?= $(LANE_ABSTRACT)/wge_lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_ABSTRACT)/wge_lane_fast.lib
+LANE_GDS      ?= $(WGE_BUILD)/wge_lane/final.gds
 SENSOR_LEF      ?= $(WGE_ROOT)/views/wge_sensor.lef
 SENSOR_LIB_SLOW ?= $(WGE_ROOT)/views/wge_sensor_slow.lib
 SENSOR_LIB_FAST ?= $(WGE_ROOT)/views/wge_sensor_fast.lib
@@ -106,3 +107,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # Reports
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree, routing and GDS
+include $(WGE_FLOW)/cts.mk
+include $(WGE_FLOW)/route.mk

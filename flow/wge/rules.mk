@@ -1,9 +1,10 @@
 # =============================================================================
-# rules.mk    Top-level flow: synthesis, floorplan, placement and picture
+# rules.mk    Top-level flow: synthesis to GDS and pictures
 # =============================================================================
 # Each stage keeps its database under $(WGE_WORK) and reruns only when its
-# own inputs change: top-synth, top-floorplan, top-place. The lane comes in
-# as the lane flow's abstract (LEF and Liberty).
+# own inputs change: top-synth, top-floorplan, top-place, top-cts,
+# top-route, top-final. The lane comes in as the lane flow's abstract (LEF
+# and Liberty) and, for the GDS, its layout.
 
 WGE_FLOW_DIR := $(ROOT)/flow/wge
 WGE_CONFIG   := $(WGE_FLOW_DIR)/config.mk
@@ -13,7 +14,7 @@ WGE_REPORTS  := $(WGE_WORK)/reports/asap7/wge/base
 WGE_LOGS     := $(WGE_WORK)/logs/asap7/wge/base
 
 # Threads of every top stage
-WGE_CORES    ?= 4
+WGE_CORES    ?= 6
 
 WGE_SDC      ?= $(ROOT)/sdc/wge_flow.sdc
 WGE_FUNC_SDC ?= $(ROOT)/sdc/wge_func.sdc
@@ -34,11 +35,11 @@ WGE_RTL          = $(filter-out $(ROOT)/rtl/wge_lane% $(ROOT)/rtl/wge_bank_ram.s
                      $(wildcard $(ROOT)/rtl/*.sv))
 WGE_LANE_VIEWS   = $(addprefix $(BUILD)/wge_lane/abstract/,wge_lane.lef wge_lane_slow.lib wge_lane_fast.lib)
 WGE_SENSOR_VIEWS = $(addprefix $(ROOT)/views/,wge_sensor.lef wge_sensor_slow.lib wge_sensor_fast.lib)
+WGE_LANE_GDS     = $(BUILD)/wge_lane/final.gds
 
-.PHONY: top top-synth top-floorplan top-place top-bumps top-image
+.PHONY: top top-synth top-floorplan top-place top-bumps top-image top-cts top-route top-final
 
-# The flow currently goes as far as placement.
-top: top-place top-bumps top-image
+top: top-final top-bumps top-image
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -102,12 +103,80 @@ $(WGE_WORK)/placed.odb: $(WGE_WORK)/floorplan.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/
 	cp $(WGE_RESULTS)/3_place.odb $@
 
 # -----------------------------------------------------------------------------
+# Clock tree: the top's tree, the lanes' chains balanced to the lanes'
+# insertion delay, constraints against the tree, repair at both corners
+# -----------------------------------------------------------------------------
+top-cts: $(WGE_WORK)/cts.odb
+
+$(WGE_WORK)/cts.odb: $(WGE_WORK)/placed.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/cts.mk \
+                     $(WGE_FLOW_DIR)/cts_prepare.tcl $(WGE_FLOW_DIR)/cts_repair.tcl \
+                     $(COMMON_FLOW)/timing_summary.tcl $(WGE_LANE_VIEWS)
+	rm -f $(WGE_RESULTS)/4_* $(WGE_REPORTS)/4_*
+	$(call wge_flow,do-cts,$(DONT_USE_PNR)) \
+	  > $(WGE_LOGS)/cts.make.log 2>&1 || { tail -30 $(WGE_LOGS)/cts.make.log; exit 1; }
+	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,4_2_cell_report,REPORT_ODB=4_cts.odb)
+	cp $(WGE_REPORTS)/4_cts_summary.txt $(WGE_WORK)/cts_summary.txt
+	cp $(WGE_REPORTS)/4_cts.cells.txt $(WGE_WORK)/cts_cells.txt
+	cat $(WGE_WORK)/cts_summary.txt
+	cp $(WGE_RESULTS)/4_cts.odb $@
+
+# -----------------------------------------------------------------------------
+# Routing: global routing is judged on its own before the long detailed
+# routing; then detailed routing and filler cells
+# -----------------------------------------------------------------------------
+top-route: $(WGE_WORK)/routed.odb
+
+$(WGE_WORK)/grt.odb: $(WGE_WORK)/cts.odb $(WGE_FLOW_DIR)/route.mk $(WGE_FLOW_DIR)/fastroute.tcl \
+                     $(COMMON_FLOW)/grt_summary.tcl $(COMMON_FLOW)/timing_summary.tcl
+	rm -f $(WGE_RESULTS)/5_* $(WGE_REPORTS)/5_* $(WGE_REPORTS)/congestion*.rpt
+	$(call wge_flow,do-5_1_grt,$(DONT_USE_PNR)) \
+	  > $(WGE_LOGS)/grt.make.log 2>&1 || { tail -30 $(WGE_LOGS)/grt.make.log; exit 1; }
+	sed -n '/Final congestion report/,/Total wirelength/p' $(WGE_LOGS)/5_1_grt.log \
+	  > $(WGE_WORK)/grt_congestion.txt
+	cat $(WGE_WORK)/grt_congestion.txt
+	cp $(WGE_REPORTS)/5_1_grt_summary.txt $(WGE_WORK)/grt_summary.txt
+	cp $(WGE_RESULTS)/5_1_grt.odb $@
+
+$(WGE_WORK)/routed.odb: $(WGE_WORK)/grt.odb
+	rm -f $(WGE_RESULTS)/5_2_* $(WGE_RESULTS)/5_3_* $(WGE_RESULTS)/5_route.*
+	$(call wge_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DONT_USE_PNR)) \
+	  > $(WGE_LOGS)/route.make.log 2>&1 || { tail -30 $(WGE_LOGS)/route.make.log; exit 1; }
+	cp $(WGE_RESULTS)/5_route.odb $@
+
+# -----------------------------------------------------------------------------
+# Final database, extraction, reports and GDS with the lanes merged
+# -----------------------------------------------------------------------------
+top-final: $(WGE_WORK)/final.gds
+
+$(WGE_WORK)/final.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl
+	rm -f $(WGE_RESULTS)/6_*
+	$(call wge_flow,do-final,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
+	  > $(WGE_LOGS)/final.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final.make.log; exit 1; }
+	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,6_2_cell_report,REPORT_ODB=6_final.odb)
+	cp $(WGE_REPORTS)/6_final_summary.txt $(WGE_WORK)/final_summary.txt
+	cp $(WGE_REPORTS)/6_final.cells.txt $(WGE_WORK)/final_cells.txt
+	cp $(WGE_RESULTS)/6_final.v $(WGE_WORK)/final.v
+	cp $(WGE_RESULTS)/6_final.spef $(WGE_WORK)/final.spef
+	cp $(WGE_RESULTS)/6_final.odb $@
+
+$(WGE_WORK)/final.gds: $(WGE_WORK)/final.odb $(WGE_LANE_GDS)
+	$(call wge_flow,do-gds,$(DONT_USE_PNR)) \
+	  > $(WGE_LOGS)/gds.make.log 2>&1 || { tail -30 $(WGE_LOGS)/gds.make.log; exit 1; }
+	cp $(WGE_RESULTS)/6_final.gds $@
+
+# -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
-top-image: $(ROOT)/doc/images/wge_placed.png
+top-image: $(ROOT)/doc/images/wge_placed.png $(ROOT)/doc/images/wge_routed.png
 
 $(ROOT)/doc/images/wge_placed.png: $(WGE_WORK)/placed.odb $(WGE_FLOW_DIR)/picture.tcl
 	mkdir -p $(dir $@)
 	env QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$@ openroad -no_init -no_splash \
 	  -threads $(WGE_CORES) -exit $(WGE_FLOW_DIR)/picture.tcl > $(WGE_LOGS)/3_9_image.log 2>&1 \
 	  || { tail -20 $(WGE_LOGS)/3_9_image.log; exit 1; }
+
+$(ROOT)/doc/images/wge_routed.png: $(WGE_WORK)/final.odb $(COMMON_FLOW)/layout_image.tcl
+	mkdir -p $(dir $@)
+	env QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$@ IMAGE_ROUTING=1 openroad -no_init -no_splash \
+	  -threads $(WGE_CORES) -exit $(COMMON_FLOW)/layout_image.tcl > $(WGE_LOGS)/6_9_image.log 2>&1 \
+	  || { tail -20 $(WGE_LOGS)/6_9_image.log; exit 1; }

@@ -1,0 +1,34 @@
+# =============================================================================
+# cts.mk    Clock tree and post-tree repair settings of the top
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tree clocks the top's registers, its clock gates and, behind the
+# sensor's gate, the falling-edge EN and SEL registers and the sensor's CLK
+# pin. The register files sit inside the lanes. One buffer size, in the
+# registers' Vt (LVT, the first of ASAP7_USE_VT), with clock wires
+# estimated at M5's resistance, as for the lane.
+export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+export WGE_CLOCK_LAYER    = M5
+
+# The lanes' clock pins are taken off the clock net before the tree is
+# built (cts_prepare.tcl). After it, each lane gets its own buffer chain
+# from the port, and the top's tree and the chains are balanced so that the
+# lanes' registers, at the insertion delay that their slow view gives, are
+# clocked with the top's (cts_repair.tcl).
+# A lane's clock pin loads more than a register's, so each chain ends in
+# the largest buffer.
+export PRE_CTS_TCL           = $(WGE_FLOW)/cts_prepare.tcl
+export WGE_LANE_LIB_SLOW     = $(LANE_LIB_SLOW)
+export WGE_BALANCE_CORNER    = slow
+export WGE_LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
+
+# The stock repair runs against the constraints from before the tree.
+# cts_repair.tcl reads the SDC again once the tree is built, so that the
+# port budgets count from the registers' mean arrival, then repairs setup
+# and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(WGE_FLOW)/cts_repair.tcl
+export WGE_CTS_SDC        = $(SDC_FILE)
