@@ -1,0 +1,104 @@
+..
+   ===========================================================================
+   README.rst    Table of the flow and sign-off runs
+   ===========================================================================
+
+=====================
+Briarwood-WGE runs
+=====================
+
+1. Table
+========
+
+Each row is one run of a level's flow, in order. Slack is in ps at the slow
+corner (SS) for setup and at the fast corner (FF) for hold, in functional
+mode; "ideal" marks figures before the clock tree and "flow" marks the
+flow's own parasitics, which are not sign-off figures. Area is the core
+(lane) or die (top) area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - GR overflow
+     - DRC
+     - Area um2
+     - Decided
+   * - lane-place-1
+     - wge_lane
+     - placement
+     - -61.4 (ideal)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - 9,487.5
+     - bank read to adder path too deep (240 ps clock-to-output and 24 cells); the RTL was re-pipelined
+   * - lane-place-2
+     - wge_lane
+     - placement
+     - +18.1 (ideal)
+     - 0
+     - +9.1 (ideal)
+     - 0
+     - not run
+     - 9,487.5
+     - outline and macro columns kept (46.9% placed, 51.9% forecast)
+   * - top-place-1
+     - wge
+     - placement
+     - +21.0 (ideal)
+     - 0
+     - +22.6 (ideal)
+     - 0
+     - not run
+     - 109,073
+     - L outline, 9.4 um plain channels, 36 um register channel kept
+   * - lane-route-1
+     - wge_lane
+     - GDS, sign-off
+     - +7.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,487.5
+     - sign-off failed only on scan_out without port buffers
+   * - lane-route-2
+     - wge_lane
+     - GDS, sign-off
+     - +6.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,487.5
+     - SIGNOFF PASS (runs/wge_lane/signoff_summary.txt)
+   * - top-route-1
+     - wge
+     - global route; detailed route stopped
+     - +2.2 (flow)
+     - 0
+     - -297.0 (flow, 3 endpoints)
+     - 0
+     - 16,778 router markers after pass 1
+     - 109,073
+     - top not routed; see wge_first_route.rst
+
+The figures of lane-route-2 are those of the sign-off run itself, recorded
+in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
+less the 172.638 x 126.360 um notch.
+
+2. Records
+==========
+
+* ``wge_first_route.rst``: the top's clock tree, hold repair and global
+  route, and why detailed routing did not finish.
+* ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
+  paths at SS and FF, and the sign-off summary and items.
+* ``wge/``: the top's clock-tree and global-route summaries.
