@@ -78,7 +78,17 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - 0
      - 9,487.5
-     - SIGNOFF PASS (runs/wge_lane/signoff_summary.txt)
+     - SIGNOFF PASS; FF hold 6.6 ps leaves little for flat timing
+   * - lane-route-3
+     - wge_lane
+     - GDS, sign-off
+     - +6.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,487.5
+     - SIGNOFF PASS with a 14 ps hold margin (runs/wge_lane/signoff_summary.txt); one endpoint still at 6.8 ps, the next at 11.4 ps in the flow's report
    * - top-route-1
      - wge
      - global route; detailed route stopped
@@ -90,7 +100,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 109,073
      - top not routed; see wge_first_route.rst
 
-The figures of lane-route-2 are those of the sign-off run itself, recorded
+The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
 less the 172.638 x 126.360 um notch.
 
@@ -99,6 +109,8 @@ less the 172.638 x 126.360 um notch.
 
 * ``wge_first_route.rst``: the top's clock tree, hold repair and global
   route, and why detailed routing did not finish.
+* ``wge_lane_first_route.rst``: the lane's clock tree, register-file
+  clocks, hold margin, routing and sign-off over its three layouts.
 * ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
   paths at SS and FF, and the sign-off summary and items.
 * ``wge/``: the top's clock-tree and global-route summaries.

@@ -30,12 +30,14 @@ export LANE_CTS_SDC        = $(LANE_SDC)
 # Repair margins, in ps
 # ----------------------------------------------------------------------------
 # Hold: flat timing of the top read hold inside a block 4 to 6 ps worse than
-# the block alone, and the flow's parasitics are estimates, so the lane
-# keeps 10 ps beyond the SDC's 10 ps hold uncertainty. Most of the hold
-# repair is on scan hops between registers of different gated branches:
-# after the tree, 1,050 endpoints missed hold, 1,920 missed it by less than
-# 10 ps and 2,600 by less than 15 ps, each costing one or two BUFx2. The
-# same margin holds in the repair after global routing. Setup: detailed
+# the block alone, so the lane must keep that much at sign-off. The flow's
+# parasitics are estimates: with a 10 ps margin the global-route repair
+# left 10.0 ps at the fast corner and sign-off's extraction read 6.6 ps, so
+# the margin is 14 ps beyond the SDC's 10 ps hold uncertainty. Most of the
+# hold repair is on scan hops between registers of different gated
+# branches, one or two BUFx2 each: after the tree, 1,050 endpoints missed
+# hold, 1,920 missed it by less than 10 ps and 2,600 by less than 15 ps.
+# The same margin holds in the repair after global routing. Setup: detailed
 # routing gave back 20 to 45 ps on ASAP7 blocks, so a small margin suffices.
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 14
 export SETUP_SLACK_MARGIN  = 5

@@ -13,14 +13,14 @@ the register block and the control of the thermal and supply sensor macro
 
 The design is **not signed off**. Both levels are built at full size and
 placed; the routed results and the sign-off verdict of each level are listed
-below with the run that produced them. Figures come from the lane's runs of commit 4e68b99 and the top's runs of
+below with the run that produced them. Figures come from the lane's runs of the commit that added runs/wge_lane_first_route.rst and the top's runs of
 commit ad8c8bf; `runs/README.rst` names the run of each figure.
 
 The status of each level and area of work is given in the table below.
 
 | Item | State | Figure (run) |
 |---|---|---|
-| Lane `wge_lane` | **closed**: SIGNOFF PASS, 28 checks passed | setup +6.1 ps at SS, hold +6.6 ps at FF, both modes (lane-route-2) |
+| Lane `wge_lane` | **closed**: SIGNOFF PASS, 28 checks passed | setup +6.5 ps at SS, hold +6.8 ps at FF, both modes (lane-route-3) |
 | Top `wge` | **open**: placed, clock tree and global route done; detailed routing did not finish | SS setup +2.2 ps, FF hold -297 ps at 3 endpoints, flow parasitics (top-route-1) |
 | Engine sign-off | **open**: every top check that needs the routed top is listed in `signoff/pending` | |
 | Function | closed at both levels: bench, coverage, mutants | top 99.8% lines, 99.2% branches; lane 99.7% lines, 98.7% branches |
@@ -35,16 +35,16 @@ Each target of the requirements is listed with its measured value.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz at SS, hold at SS and FF | lane met (+6.1 ps setup, +6.6 ps hold); top open | lane-route-2; top-route-1 |
+| Core clock | 937.5 MHz at SS, hold at SS and FF | lane met (+6.5 ps setup, +6.8 ps hold); top open | lane-route-3; top-route-1 |
 | Throughput | at most 85 cycles per token at 50% density | 80.86 (4 products per cycle); 96.86 with the drain of a 64-token batch | top bench `test=workload` |
-| Lane size | about 24,000 cells, 6 regfiles | 20,619 synthesised, 23,989 placed after repair, tree and hold buffers | lane-route-2 |
+| Lane size | about 24,000 cells, 6 regfiles | 20,619 synthesised, 24,627 placed after repair, tree and hold buffers | lane-route-3 |
 | Top size | about 14,000 cells, no SRAM | 18,733 synthesised, 19,744 placed (ceiling 28,000) | top-place-1 |
-| Lane utilisation | 52% | 50.7% | lane-route-2 |
+| Lane utilisation | 52% | 51.2% | lane-route-3 |
 | Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on top-place-1 |
 | SLVT share | at most 35% | 14.0% of the engine's placed cells | `scripts/slvt_share.tcl` |
 | Outline and edges | L around the notch; operand and drain ports on the notch's inner edges, register port and throttle on the far long edge | met | `scripts/check_floorplan.tcl` |
-| Layers | lanes M1 to M6, top to M7, M8 and M9 power | lane met (signoff routing); top M7 only at global route | lane-route-2; top-route-1 |
-| Static IR drop | lane 1.8% and top 1.2% of the 3% core share, 2% sensor rail | lane 1.44%; top not measured | lane-route-2 |
+| Layers | lanes M1 to M6, top to M7, M8 and M9 power | lane met (signoff routing); top M7 only at global route | lane-route-3; top-route-1 |
+| Static IR drop | lane 1.8% and top 1.2% of the 3% core share, 2% sensor rail | lane 1.44%; top not measured | lane-route-3 |
 | Sensor rail | reaches only the sensor and its two pads | drawn and grid-checked on the placed top; not signed off | top-place-1 |
 | Clock uncertainty, derates, port budgets | 32/10 ps, 5% (10% typical-only), 430/480/530 ps, 4.5 ns | met by the early checks at both levels | `make ci` |
 
