@@ -13,7 +13,7 @@ the register block and the control of the thermal and supply sensor macro
 
 The design is **not signed off**. Both levels are built at full size and
 placed; the routed results and the sign-off verdict of each level are listed
-below with the run that produced them. Figures come from the lane's runs of the commit that added runs/wge_lane_first_route.rst and the top's runs of
+below with the run that produced them. Figures come from the lane's runs of commit 00b32aa and the top's runs of
 commit ad8c8bf; `runs/README.rst` names the run of each figure.
 
 The status of each level and area of work is given in the table below.
