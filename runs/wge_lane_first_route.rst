@@ -3,9 +3,9 @@
    wge_lane_first_route.rst    First clock tree and routing of the lane
    ===========================================================================
 
-==========================================
+============================================
 First clock tree and routing of ``wge_lane``
-==========================================
+============================================
 
 1. What ran
 ===========
@@ -18,7 +18,7 @@ on 8 threads. ``make lane`` runs the whole chain. Three full layouts were
 made, and sign-off (``signoff run signoff/wge_lane.toml``) was run on each
 of them. The placed database was the same as before this work (+18.1 ps of
 setup slack at SS with ideal clocks, 46.9% utilisation), except for four
-scan port buffers added in the second layout.
+scan port buffers added from the second layout on (+17.9 ps).
 
 2. Clock tree
 =============
@@ -66,10 +66,11 @@ at SS and FF together.
 Most hold repair is on scan hops between registers of different gated
 branches. In a trial of the tree, 1,878 of the endpoints within 15 ps of
 failing hold were scan inputs; 1,050 endpoints missed hold, 1,920 missed
-it by less than 10 ps and 2,600 by less than 15 ps. A 15 ps margin took 4,140 hold buffers; 10 ps
-took 3,044, and sign-off then read 6.6 ps at FF, against the 4 to 6 ps
-that flat timing of the top is known to lose inside a block. The margin
-was raised to 14 ps for the third layout, which took 3,696.
+it by less than 10 ps and 2,600 by less than 15 ps. A 15 ps margin took
+4,140 hold buffers and 10 ps took 3,044. With 10 ps, sign-off read 6.6 ps
+at FF, against the 4 to 6 ps that flat timing of the top is known to lose
+inside a block. The margin was raised to 14 ps for the third layout, which
+took 3,696 hold buffers.
 
 4. Figures
 ==========
@@ -162,18 +163,18 @@ session (slow, typical, fast). Their clock tree paths run from 164.9 to
 135.7 ps at the fast (rising edge).
 
 The worst setup path is a clock gate enable taken straight from the
-``grd_valid`` port. The gate is clocked at the root of its branch,
-133 ps before the registers' mean arrival that the port budget counts from,
-so it keeps only 6.5 ps of the 800 ps budget's remainder. ``act_valid``
-does the same (11 ps).
+``grd_valid`` port. The gate sits at the root of its branch and is clocked
+133 ps after the edge at SS, while the port's 800 ps budget counts from a
+register clocked 264 ps after it, so the path keeps 6.5 ps. The enable
+from ``act_valid`` keeps 11 ps the same way.
 
 6. What failed or went unchecked
 ================================
 
 * The FF hold slack of 6.8 ps is at one endpoint, a bank's read address
   behind a single inverter (the bank's hold time is 50 ps). The flow's
-  estimate at global routing read it above the 14 ps margin, and the
-  extracted layout read 7 ps less. The next endpoint has 11.4 ps in the
+  estimate at global routing read every endpoint at 13.7 ps or more, and
+  the extracted layout read this one at 6.8 ps. The next endpoint has 11.4 ps in the
   flow's report. Flat timing of the top, which reads hold inside a block
   4 to 6 ps worse, was not run here.
 * The views were written from the project's views SDC, which drives every
@@ -181,7 +182,8 @@ does the same (11 ps).
   view's input hold constraints by about 7 ps (``act_valid``: 58.7 against
   65.3 ps), so the views read hold at the lane's inputs about 7 ps easier
   than the top's own driver gives. The views SDC should set no driving
-  cell on any input. It was not changed here.
+  cell on any input. It was not changed here. The trial ran on the first
+  layout.
 * Paths into and out of the register files rest on their typical-only
   views, derated by 10%. Power and IR drop count the banks at the
   specification's figures; both are estimates.
