@@ -137,7 +137,7 @@ foreach {check side} {setup max hold min} {
 # ============================================================================
 # Register clock pins of the top, of the lanes, and the lanes' register-file
 # clock pins, from the arrival midway between early and late that the
-# constraints' helper measures.
+# port-budget procedure of the constraints measures.
 if {$no_spef} {
   note insertion "not measured: without a built tree the clock port's driver alone sets the arrival"
   finish $title
