@@ -6,9 +6,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# The views file leaves the clock port undriven
-if {![info exists clock_port_driven]} {
-    set clock_port_driven 1
+# The views file leaves the inputs undriven
+if {![info exists ports_driven]} {
+    set ports_driven 1
 }
 
 # ----------------------------------------------------------------------------
@@ -42,13 +42,12 @@ set_timing_derate -cell_delay -late  $regfile_late  $regfile_cells
 # ----------------------------------------------------------------------------
 
 # Every lane pin faces a buffer or a flop of the top across the spine. The
-# views for the top are written without the clock's driver, which would
-# otherwise count into every arc of the lane's timing model.
+# views for the top are written without any input driver: write_timing_model
+# would count the driver's delay into every arc, which makes hold at the
+# top read easier than in flat timing.
 set port_driver BUFx2_ASAP7_75t_R
 set port_load   4
-if {$clock_port_driven} {
+if {$ports_driven} {
     set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
-} else {
-    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs -no_clocks]
 }
 set_load $port_load [all_outputs]

@@ -5,7 +5,7 @@
 # corner alone loaded (CORNERS): with several loaded, every model would take
 # the slow corner's clock-to-output and hide hold at the top.
 #   ABSTRACT_ODB     placed or routed database
-#   ABSTRACT_SDC     the block's SDC for views (no driver on the clock port)
+#   ABSTRACT_SDC     the block's SDC for views (inputs undriven)
 #   ABSTRACT_CORNER  corner name, also the suffix of the Liberty file
 #   ABSTRACT_DIR     output folder; the LEF is written with the slow corner
 #   ABSTRACT_CLOCKS  'ideal' before the clock tree, 'propagated' after it

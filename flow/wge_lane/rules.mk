@@ -13,7 +13,7 @@ LANE_REPORTS := $(call orfs_reports,$(LANE_WORK),wge_lane)
 LANE_LOGS    := $(call orfs_logs,$(LANE_WORK),wge_lane)
 
 # Constraints: the flow's (both modes), functional mode for the timing
-# report, and the views' (no driver on the clock port)
+# report, and the views' (inputs undriven)
 LANE_RTL_DIR   ?= $(ROOT)/rtl
 LANE_SDC       ?= $(ROOT)/sdc/wge_lane_flow.sdc
 LANE_FUNC_SDC  ?= $(ROOT)/sdc/wge_lane_func.sdc
