@@ -99,10 +99,13 @@ and its cover.
      - medium
      - The divider resets with ``cnv_clk`` high; a falling edge with
        ``EN`` high arms the capture; an unarmed capture loads nothing.
-     - top ``test=sensor`` (34 enables at staggered points of the divider
-       period; no late capture, ``thr_req`` never unknown). The run does not
-       show that each of the 32 phases is hit. ``make four-state`` shows
-       ``thr_req`` known after reset.
+     - top ``test=sensor`` (enables at staggered points until each of the
+       32 divider phases has been hit, 84 enables in the run, and a failure
+       if a phase is still missed after 256; no late capture, ``thr_req``
+       never unknown). The bench follows the divider from the sensor model's
+       conversions and marks each enable by ``thr_req``, which rises with
+       the throttle enable carried in the same ``CONTROL`` write.
+       ``make four-state`` shows ``thr_req`` known after reset.
    * - DR-8
      - Sensor pads on the nearest core bump sites leave a lane 50 um from
        its nearest ``VSS`` pad; core drop 3.2 to 3.8%.
@@ -161,9 +164,16 @@ and its cover.
        which a one-sided reset cannot replay or lose.
      - top ``test=reset`` (40 ns resets; reset of both domains at 22 points
        of a ``SHAPE`` write's crossing; each domain alone, by stopping the
-       other clock). A pulse shorter than the minimum is not run, and a
-       reset of one domain alone is not placed at each point of a
-       crossing.
+       other clock, in a batch and at each point of a ``SHAPE`` write: the
+       ``clk`` domain in each of 112 ``clk`` cycles from the request on, the
+       ``rp_clk`` domain in each half of 12 ``rp_clk`` cycles). After each
+       one-sided reset the register reads back as the interface
+       specification states (section 2.3), the engine holds the same shape
+       once a copy has arrived, and after a ``clk``-domain reset a batch of
+       that shape drains correctly and the shape is applied at most once.
+       A pulse shorter than the minimum is not run. With the other clock
+       stopped, a one-sided reset always finds the crossing's synchronisers
+       settled.
    * - DR-14
      - The lane and top drops add, but each level's limit allows 3%: a lane
        at 2.4% and a top at 1.0% pass alone and stack to 3.4%.

@@ -72,8 +72,9 @@ reset synchronously.
   ``rp_clk`` edge on.
 * After ``rst_n`` rises, every lane writes zero to all 128 words of its four
   accumulator banks. ``opd_ready`` rises at most 150 ``clk`` cycles after
-  ``rst_n`` rises, once every lane has finished (139 cycles in the top bench
-  run ``test=reset``). A beat offered earlier waits for ``opd_ready``.
+  ``rst_n`` rises, once every lane has finished (138 ``clk`` rising edges
+  after ``rst_n`` rises, the edge that raises ``opd_ready`` included, in
+  every top bench run). A beat offered earlier waits for ``opd_ready``.
 * A reset discards every accepted operand and every undrained result.
 * No control output (``opd_ready``, ``drn_valid``, ``drn_last``, ``rp_ack``,
   ``thr_req``) is unknown once its domain has been reset.

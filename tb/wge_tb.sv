@@ -132,6 +132,9 @@ module wge_tb;
   endfunction
 
   task automatic finish_run();
+    if (ready_cycles_max >= 0) begin
+      $display("FIGURE ready_after_reset_cycles %0d", ready_cycles_max);
+    end
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
     end else begin
@@ -228,9 +231,18 @@ module wge_tb;
   // --------------------------------------------------------------------------
   // clk-domain port checks
   // --------------------------------------------------------------------------
-  longint rise_cycle = 0;
+  longint rise_cycle = 0;                 // clk edges before rst_n last rose
   bit     waiting_ready = 1'b0;
+  longint ready_cycles_max = -1;           // longest wait for opd_ready in the run
+  int     ready_falls = 0;                 // falls of opd_ready outside reset
+  logic   ready_seen = 1'b0;
 
+  always @(posedge rst_n) begin
+    rise_cycle = cycle;
+  end
+
+  // The wait for opd_ready counts the clk edges after rst_n rises, up to the
+  // edge that raises it.
   initial begin
     forever begin
       @(negedge clk);
@@ -244,15 +256,21 @@ module wge_tb;
       end else if (clk_reset_seen) begin
         clk_reset_seen = 1'b0;
         waiting_ready = 1'b1;
-        rise_cycle = cycle;
       end else if (waiting_ready) begin
         if (opd_ready === 1'b1) begin
           waiting_ready = 1'b0;
-        end else if (cycle - rise_cycle > READY_AFTER_RESET) begin
-          fail($sformatf("opd_ready still low %0d clk cycles after rst_n rose", READY_AFTER_RESET));
+          ready_cycles_max = (cycle - rise_cycle > ready_cycles_max) ? cycle - rise_cycle : ready_cycles_max;
+        end else if (cycle - rise_cycle == READY_AFTER_RESET) begin
+          fail($sformatf("opd_ready still low %0d clk cycles after rst_n rose; the specification allows %0d",
+                         READY_AFTER_RESET, READY_AFTER_RESET));
+        end else if (cycle - rise_cycle > 2 * READY_AFTER_RESET) begin
           waiting_ready = 1'b0;
         end
       end
+      if (rst_n && clk_reset_edges == 0 && ready_seen === 1'b1 && opd_ready === 1'b0) begin
+        ready_falls++;
+      end
+      ready_seen = opd_ready;
       if (started && rst_n && !waiting_ready && $isunknown({opd_ready, drn_valid, thr_req})) begin
         fail($sformatf("unknown output after reset: opd_ready %b drn_valid %b thr_req %b", opd_ready, drn_valid, thr_req));
       end
@@ -438,6 +456,7 @@ module wge_tb;
   // Register port master and checks
   // --------------------------------------------------------------------------
   bit          rp_busy = 1'b0;
+  longint      ack_rp_cycle = 0;           // rp_clk cycle at which the last access was acknowledged
   logic        access_aborted;
   logic [31:0] first_rdata;
   bit          reading = 1'b0;
@@ -475,7 +494,8 @@ module wge_tb;
     end
   end
 
-  // One access. A reset during it ends it, as the master's own reset would.
+  // One access. A reset of the register domain during it ends it, as the
+  // master's own reset would; a reset of the clk domain alone does not.
   task automatic rp_access(input logic write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] rdata);
     longint start;
     while (rp_busy) @(negedge rp_clk);
@@ -490,13 +510,14 @@ module wge_tb;
     start = rp_cycle;
     do begin
       @(negedge rp_clk);
-      if (!rst_n) begin
+      if (rp_reset_edges != 0) begin
         access_aborted = 1'b1;
       end else if (rp_cycle - start > 400) begin
         fail($sformatf("no rp_ack %s address %02h within 400 rp_clk cycles", write ? "writing" : "reading", address));
         access_aborted = 1'b1;
       end
     end while (rp_ack !== 1'b1 && !access_aborted);
+    ack_rp_cycle = rp_cycle;
     rdata = rp_rdata;
     first_rdata = rp_rdata;
 
@@ -507,7 +528,7 @@ module wge_tb;
     rp_req = 1'b0;
     reading = 1'b0;
     start = rp_cycle;
-    while (rp_ack !== 1'b0 && rst_n) begin
+    while (rp_ack !== 1'b0 && rp_reset_edges == 0) begin
       @(negedge rp_clk);
       if (rp_cycle - start > 400) begin
         fail("rp_ack did not fall within 400 rp_clk cycles");
@@ -859,8 +880,39 @@ module wge_tb;
     read_expect(REG_SHAPE, shape);
   endtask
 
+  // Reset of one domain alone: the other domain's clock stops just before
+  // rst_n falls and starts again just after it rises, so that domain sees no
+  // edge with rst_n low.
+  task automatic reset_clk_domain_alone();
+    rp_running = 1'b0;
+    #(0.1);
+    pulse_reset(RESET_MIN_NS);
+    #(0.1);
+    rp_running = 1'b1;
+  endtask
+
+  task automatic reset_register_domain_alone();
+    clk_running = 1'b0;
+    #(0.1);
+    pulse_reset(RESET_MIN_NS);
+    #(0.1);
+    clk_running = 1'b1;
+  endtask
+
+  // Points of a write's crossing at which one domain alone is reset: a write
+  // takes up to 9 rp_clk cycles to its acknowledge and up to 3 more to its end.
+  // Copies between the domains follow each other at a steady pace, so a write
+  // started a fixed number of cycles after the acknowledge of the one before
+  // meets the copies at the same place each time.
+  localparam int CLK_RESET_POINTS = 112;   // clk cycles, 12 rp_clk cycles
+  localparam int RP_RESET_POINTS  = 24;    // half rp_clk cycles
+  localparam int WRITE_SPACING    = 8;     // rp_clk cycles from an acknowledge to the next write
+
   task automatic test_reset();
-    int seed_delay;
+    int          seed_delay;
+    int          errors_before;
+    int unsigned reset_conversions;
+    realtime     reset_end;
 
     // minimum reset, an operand beat offered in the first cycle after it
     $display("reset run: minimum reset, beat offered at once");
@@ -977,14 +1029,141 @@ module wge_tb;
     join
     read_expect(REG_CONTROL, 32'h0);
     run_batches(8, 9);
+
+    // clk domain alone at each clk cycle of a SHAPE write, from the request
+    // to the end of the access: the write is acknowledged and kept, and the
+    // engine takes it again from the next copy. The clk domain's copy of the
+    // registers returns to reset, sensor enable included, so with the sensor
+    // enabled the first conversion after the reset shows that a full copy,
+    // SHAPE with it, has arrived. An empty engine lowers opd_ready for two
+    // cycles when it applies a shape, so a second fall would show a replay.
+    $display("reset run: clk domain alone in each cycle of a register write");
+    rp_write(REG_CONTROL, 32'h1);
+    for (int point = 0; point < CLK_RESET_POINTS; point++) begin
+      errors_before = errors;
+      rp_write(REG_SHAPE, batch_shape[7]);
+      while (rp_cycle < ack_rp_cycle + WRITE_SPACING) @(negedge rp_clk);
+      fork
+        rp_write(REG_SHAPE, batch_shape[6]);
+        begin
+          @(posedge rp_req);
+          repeat (point + 1) @(negedge clk);
+          reset_clk_domain_alone();
+          ready_falls = 0;
+          reset_conversions = conversions;
+          reset_end = $realtime;
+        end
+      join
+      while (conversions == reset_conversions && $realtime - reset_end < RELOAD_NS + 3.0 * CONVERSION_NS) begin
+        @(negedge clk);
+      end
+      if (conversions == reset_conversions) begin
+        fail($sformatf("no copy of the registers reached the clk domain within %0.0f ns of its reset", RELOAD_NS));
+      end
+      wait_ready(READY_AFTER_RESET + 10);
+      if (ready_falls > 1) begin
+        fail($sformatf("the engine applied a shape %0d times after the reset, expected at most once", ready_falls));
+      end
+      run_batches(6, 7);
+      read_expect(REG_SHAPE, batch_shape[6]);
+      poll_expect(REG_STATUS, 32'h0, STATUS_SHAPE_PENDING | STATUS_BUSY | STATUS_CFG_ERROR);
+      if (errors != errors_before) begin
+        $display("  (clk domain reset %0d clk cycles after the SHAPE write's request)", point);
+      end
+    end
+    rp_write(REG_CONTROL, 32'h0);
+
+    // register domain alone at each half rp_clk cycle of a SHAPE write: the
+    // write is lost, CONTROL and cfg_error return to reset, and the engine
+    // takes the reset shape as a new write. Once the copy of a later write
+    // has arrived, no change may be pending.
+    $display("reset run: register domain alone in each cycle of a register write");
+    for (int point = 0; point < RP_RESET_POINTS; point++) begin
+      errors_before = errors;
+      rp_write(REG_CONTROL, 32'h2);
+      rp_write(REG_SHAPE, 32'h00FF_2000);
+      rp_write(REG_SHAPE, batch_shape[7]);
+      while (rp_cycle < ack_rp_cycle + WRITE_SPACING) @(negedge rp_clk);
+      fork
+        rp_write(REG_SHAPE, batch_shape[6]);
+        begin
+          @(posedge rp_req);
+          #(rp_period_ns / 2.0 * point + 0.37);
+          reset_register_domain_alone();
+        end
+      join
+      read_expect(REG_SHAPE, SHAPE_RESET);
+      read_expect(REG_CONTROL, 32'h0);
+      rp_write(REG_CONTROL, 32'h0);
+      poll_expect(REG_STATUS, 32'h0, STATUS_SHAPE_PENDING | STATUS_BUSY | STATUS_CFG_ERROR, RELOAD_NS);
+      if (point % 6 == 1) begin
+        run_batches(8, 9);
+      end
+      if (errors != errors_before) begin
+        $display("  (register domain reset %0.1f rp_clk cycles after the SHAPE write's request)", point / 2.0);
+      end
+    end
     quiet_end();
   endtask
 
   // --------------------------------------------------------------------------
   // Sensor run
   // --------------------------------------------------------------------------
-  localparam int  CAPTURE_EDGES = 15;     // clk edges from the falling edge of CLK to the capture
-  localparam real CONVERSION_NS = 34.2;   // one cnv_clk period, rounded up
+  localparam int  CAPTURE_EDGES  = 15;    // clk edges from the falling edge of CLK to the capture
+  localparam real CONVERSION_NS  = 34.2;  // one cnv_clk period, rounded up
+  localparam int  DIVIDER_PHASES = 32;    // clk cycles in one cnv_clk period
+  localparam int  FALL_PHASE     = 16;    // cnv_clk falls on the edge into this phase
+  localparam int  ENABLES_MAX    = 256;   // enables tried before a missing phase fails the run
+
+  // Divider phase after each clk edge: 0 to 15 with cnv_clk high, 16 to 31
+  // with it low. The bench follows it from the sensor model's count of
+  // conversions, each of which starts at a fall of cnv_clk, so that nothing
+  // inside the engine is read. It is unknown (-1) from a reset of the clk
+  // domain until the next conversion.
+  int          divider_phase = -1;
+  int unsigned conversions_seen = 0;
+
+  // Enables seen at each phase, marked by thr_req rising (see the sensor run)
+  bit          recording_enables = 1'b0;
+  int          enable_phase_hits [DIVIDER_PHASES] = '{default: 0};
+  int          enable_phase = -1;
+  logic        thr_req_seen = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (clk_reset_edges != 0) begin
+        divider_phase = -1;
+      end else if (conversions != conversions_seen) begin
+        if (divider_phase >= 0 && divider_phase != FALL_PHASE - 1) begin
+          fail($sformatf("cnv_clk fell after divider phase %0d, expected %0d", divider_phase, FALL_PHASE - 1));
+        end
+        divider_phase = FALL_PHASE;
+      end else if (divider_phase >= 0) begin
+        divider_phase = (divider_phase + 1) % DIVIDER_PHASES;
+      end
+      conversions_seen = conversions;
+
+      if (recording_enables && thr_req === 1'b1 && thr_req_seen !== 1'b1) begin
+        if (divider_phase < 0) begin
+          fail("thr_req rose for an enable while the divider phase was unknown");
+        end else begin
+          enable_phase = divider_phase;
+          enable_phase_hits[divider_phase]++;
+        end
+      end
+      thr_req_seen = thr_req;
+    end
+  end
+
+  function automatic int phases_hit();
+    int count;
+    count = 0;
+    for (int p = 0; p < DIVIDER_PHASES; p++) begin
+      count += (enable_phase_hits[p] != 0) ? 1 : 0;
+    end
+    return count;
+  endfunction
 
   task automatic set_codes(input logic [7:0] thermal, input logic [7:0] supply);
     thermal_code = thermal;
@@ -1016,8 +1195,11 @@ module wge_tb;
   endtask
 
   task automatic test_sensor();
-    real capture_ns;
-    int  start_count;
+    real   capture_ns;
+    int    start_count;
+    int    enables;
+    string missing;
+    string hits;
 
     start_run();
     read_expect(REG_CODES, 32'h0);
@@ -1115,17 +1297,49 @@ module wge_tb;
     rp_write(REG_STATUS, STATUS_SENSOR_LATE);
     poll_expect(REG_STATUS, 32'h0, STATUS_SENSOR_LATE);
 
-    // DR-7: enable at every divider phase; no capture is late and thr_req is known
+    // DR-7: enable at every divider phase; no capture is late and thr_req is
+    // known. Thermal thresholds of -128 keep the thermal comparison tripped,
+    // so thr_req follows the throttle enable. The enable is written together
+    // with the throttle enable, both arrive in one copy of CONTROL, and thr_req
+    // rises a fixed number of clk edges after the sensor enable reaches the
+    // sensor control: the divider phase at that rise marks the enable's phase.
+    // The crossing delays each enable by a varying number of cycles, so the
+    // phase it reaches is not chosen; enables go on, at staggered points,
+    // until every phase is hit.
+    rp_write(REG_THERMAL, 32'h0000_8080);
+    expect_throttle(1'b1, "thermal always tripped");
     start_count = int'(conversions);
-    for (int phase = 0; phase < 34; phase++) begin
+    enables = 0;
+    recording_enables = 1'b1;
+    while (phases_hit() < DIVIDER_PHASES && enables < ENABLES_MAX) begin
       rp_write(REG_CONTROL, 32'h2);
-      wait_ns(3.0 * CONVERSION_NS + phase * period_ns);
+      wait_ns(3.0 * CONVERSION_NS + enables * period_ns);
+      rp_write(REG_CONTROL, 32'h0);
+      enable_phase = -1;
       rp_write(REG_CONTROL, 32'h3);
-      wait_ns(2.0 * CONVERSION_NS + (phase % 7) * period_ns);
+      if (enable_phase < 0) begin
+        fail("thr_req did not rise for an enable before its write was acknowledged");
+      end
+      wait_ns(2.0 * CONVERSION_NS + (enables % 7) * period_ns);
+      enables++;
     end
-    if (int'(conversions) - start_count < 34) begin
-      fail($sformatf("only %0d conversions in 34 enables", int'(conversions) - start_count));
+    recording_enables = 1'b0;
+    missing = "";
+    hits = "";
+    for (int p = 0; p < DIVIDER_PHASES; p++) begin
+      hits = {hits, $sformatf(" %0d", enable_phase_hits[p])};
+      if (enable_phase_hits[p] == 0) begin
+        missing = {missing, $sformatf(" %0d", p)};
+      end
     end
+    $display("enables at divider phases 0..31 (%0d enables):%s", enables, hits);
+    if (missing != "") begin
+      fail($sformatf("DR-7: no enable was seen at divider phase%s in %0d enables", missing, enables));
+    end
+    if (int'(conversions) - start_count < enables) begin
+      fail($sformatf("only %0d conversions in %0d enables", int'(conversions) - start_count, enables));
+    end
+    rp_write(REG_THERMAL, THERMAL_RESET);
     wait_ns(STATUS_AGE_NS);
     read_expect(REG_STATUS, 32'h0, STATUS_SENSOR_LATE);
 
