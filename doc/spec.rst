@@ -158,8 +158,24 @@ reach its spine registers (the feet and the drain queues) at the lanes' mean
 insertion delay, because the budgets of both levels count from the mean
 clock arrival at their registers (section 4.6). ``cnv_clk`` is generated on
 the output of the clock gate ``u_cnv_gate`` and drives only the sensor's
-``CLK`` and the ``EN`` and ``SEL`` registers. The top's clock tree is not
-built yet, since the top flow ends at placement.
+``CLK`` and the ``EN`` and ``SEL`` registers.
+
+The top's tree is built in four steps. The lanes' clock pins are taken off
+the clock net, and the tree builder clocks the top's registers and clock
+gates. It treats each clock gate as one sink, so registers behind a gate's
+own subtree are clocked a buffer level or two after those on the main tree,
+about 100 ps apart at SS. Each branch is then delayed by buffers, as near the
+root as its registers allow, until every register is clocked within about
+30 ps of the latest. The operand port's registers are intentionally clocked
+30 ps early, because the operand inputs bring no hold allowance (minimum
+input delay 0), and the drain queues 20 ps late, because they take the
+lanes' words without a register between and their scan chains continue into
+the lane feet. Both stay
+inside the window of 5% of the period that the port registers are held to.
+Last, each lane gets its own chain of buffers from the clock port, padded so
+that the lane's registers, at the insertion delay of its slow view, are
+clocked with the top's mean, and the top's tree is delayed at its root where
+even the shortest chain arrives later.
 
 4.5 Port budgets of the top
 ---------------------------

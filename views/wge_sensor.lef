@@ -15,96 +15,96 @@ MACRO wge_sensor
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 6.708 0.000 6.756 0.072 ;
+      LAYER M5 ;
+        RECT 6.720 0.000 6.744 0.240 ;
     END
   END CODE[0]
   PIN CODE[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 7.668 0.000 7.716 0.072 ;
+      LAYER M5 ;
+        RECT 7.680 0.000 7.704 0.240 ;
     END
   END CODE[1]
   PIN CODE[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 8.628 0.000 8.676 0.072 ;
+      LAYER M5 ;
+        RECT 8.640 0.000 8.664 0.240 ;
     END
   END CODE[2]
   PIN CODE[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 9.588 0.000 9.636 0.072 ;
+      LAYER M5 ;
+        RECT 9.600 0.000 9.624 0.240 ;
     END
   END CODE[3]
   PIN CODE[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 10.548 0.000 10.596 0.072 ;
+      LAYER M5 ;
+        RECT 10.560 0.000 10.584 0.240 ;
     END
   END CODE[4]
   PIN CODE[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 11.508 0.000 11.556 0.072 ;
+      LAYER M5 ;
+        RECT 11.520 0.000 11.544 0.240 ;
     END
   END CODE[5]
   PIN CODE[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 12.468 0.000 12.516 0.072 ;
+      LAYER M5 ;
+        RECT 12.480 0.000 12.504 0.240 ;
     END
   END CODE[6]
   PIN CODE[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 13.428 0.000 13.476 0.072 ;
+      LAYER M5 ;
+        RECT 13.440 0.000 13.464 0.240 ;
     END
   END CODE[7]
   PIN DONE
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 14.388 0.000 14.436 0.072 ;
+      LAYER M5 ;
+        RECT 14.400 0.000 14.424 0.240 ;
     END
   END DONE
   PIN CLK
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
-      LAYER M4 ;
-        RECT 15.348 0.000 15.396 0.072 ;
+      LAYER M5 ;
+        RECT 15.360 0.000 15.384 0.240 ;
     END
   END CLK
   PIN EN
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 16.308 0.000 16.356 0.072 ;
+      LAYER M5 ;
+        RECT 16.320 0.000 16.344 0.240 ;
     END
   END EN
   PIN SEL
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 17.268 0.000 17.316 0.072 ;
+      LAYER M5 ;
+        RECT 17.280 0.000 17.304 0.240 ;
     END
   END SEL
   PIN VDDA
@@ -133,35 +133,22 @@ MACRO wge_sensor
     LAYER M3 ;
       RECT 0.000 0.000 24.000 30.000 ;
     LAYER M4 ;
-      RECT 0.000 0.216 24.000 30.000 ;
-      RECT 0.000 0.000 6.636 0.216 ;
-      RECT 6.828 0.000 7.596 0.216 ;
-      RECT 7.788 0.000 8.556 0.216 ;
-      RECT 8.748 0.000 9.516 0.216 ;
-      RECT 9.708 0.000 10.476 0.216 ;
-      RECT 10.668 0.000 11.436 0.216 ;
-      RECT 11.628 0.000 12.396 0.216 ;
-      RECT 12.588 0.000 13.356 0.216 ;
-      RECT 13.548 0.000 14.316 0.216 ;
-      RECT 14.508 0.000 15.276 0.216 ;
-      RECT 15.468 0.000 16.236 0.216 ;
-      RECT 16.428 0.000 17.196 0.216 ;
-      RECT 17.388 0.000 24.000 0.216 ;
+      RECT 0.000 0.000 24.000 30.000 ;
     LAYER M5 ;
-      RECT 0.000 0.216 24.000 30.000 ;
-      RECT 0.000 0.000 6.636 0.216 ;
-      RECT 6.828 0.000 7.596 0.216 ;
-      RECT 7.788 0.000 8.556 0.216 ;
-      RECT 8.748 0.000 9.516 0.216 ;
-      RECT 9.708 0.000 10.476 0.216 ;
-      RECT 10.668 0.000 11.436 0.216 ;
-      RECT 11.628 0.000 12.396 0.216 ;
-      RECT 12.588 0.000 13.356 0.216 ;
-      RECT 13.548 0.000 14.316 0.216 ;
-      RECT 14.508 0.000 15.276 0.216 ;
-      RECT 15.468 0.000 16.236 0.216 ;
-      RECT 16.428 0.000 17.196 0.216 ;
-      RECT 17.388 0.000 24.000 0.216 ;
+      RECT 0.000 0.336 24.000 30.000 ;
+      RECT 0.000 0.000 6.636 0.336 ;
+      RECT 6.828 0.000 7.596 0.336 ;
+      RECT 7.788 0.000 8.556 0.336 ;
+      RECT 8.748 0.000 9.516 0.336 ;
+      RECT 9.708 0.000 10.476 0.336 ;
+      RECT 10.668 0.000 11.436 0.336 ;
+      RECT 11.628 0.000 12.396 0.336 ;
+      RECT 12.588 0.000 13.356 0.336 ;
+      RECT 13.548 0.000 14.316 0.336 ;
+      RECT 14.508 0.000 15.276 0.336 ;
+      RECT 15.468 0.000 16.236 0.336 ;
+      RECT 16.428 0.000 17.196 0.336 ;
+      RECT 17.388 0.000 24.000 0.336 ;
   END
 END wge_sensor
 

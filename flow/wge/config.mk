@@ -86,20 +86,15 @@ export MACRO_ROWS_HALO_Y  = 0.54
 export LAYER_PARASITICS_FILE = $(WGE_FLOW)/layer_rc.tcl
 
 # Placement: the top's cells fill about a seventh of its rows; a target
-# density of 60% keeps each unit together near its pins instead of spread
-# over the spine
-export PLACE_DENSITY              = 0.60
+# density of 50% keeps each unit together near its pins instead of spread
+# over the spine. At 60% the drain queues, with the hold buffers added
+# later, were packed too densely for the detailed router's pin access.
+export PLACE_DENSITY              = 0.50
 export POST_GLOBAL_PLACE_TCL      = $(WGE_FLOW)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN          = 1
 export GPL_ROUTABILITY_DRIVEN     = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-
-# Repair, in the SDC's ps: hold is repaired after the tree with 10 ps to
-# spare, since flat timing reads hold inside the lanes a few ps worse
-export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
-export TNS_END_PERCENT     = 100
 
 # Layers: signals to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER   = M2

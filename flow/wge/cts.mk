@@ -32,3 +32,10 @@ export WGE_LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(WGE_FLOW)/cts_repair.tcl
 export WGE_CTS_SDC        = $(SDC_FILE)
+
+# Repair margins, in the SDC's ps, here and after global routing. The top's
+# own paths end in its registers, which flat timing reads as the top does;
+# 5 ps of hold covers the step from global-route to extracted parasitics.
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 5
+export TNS_END_PERCENT     = 100

@@ -112,6 +112,11 @@ proc lengthen_chain { prefix source_net head x y } {
 }
 
 # -----------------------------------------------------------------------------
+# Top tree balance
+# -----------------------------------------------------------------------------
+source $::env(WGE_FLOW)/cts_balance.tcl
+
+# -----------------------------------------------------------------------------
 # Lane chains
 # -----------------------------------------------------------------------------
 # Each lane's clock runs from the port along the spine, at mid height of the
@@ -348,11 +353,10 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 # -----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # -----------------------------------------------------------------------------
-# The top's tree spreads its registers over about 100 ps (placement
-# parasitics, slow corner), against 40 ps inside a lane, and the sensor's
-# EN and SEL registers sit behind the divider, the gate and an inverter,
-# about 450 ps after the registers that feed them. Hold repair then needs
-# about 6,000 buffers, over the stock limit of a fifth of the instances.
+# The sensor's EN and SEL registers sit behind the divider, the gate and an
+# inverter, about 450 ps after the registers that feed them, and the lane
+# foot registers face the lanes' own trees. The buffer limit is kept above
+# the stock fifth of the instances so that repair never stops part way.
 set hold_buffer_percent 50
 repair_timing_helper -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -4,10 +4,13 @@
 # The spine above the notch is 19.44 um tall and carries the activation
 # words and the drain queues of lanes 0 and 1 side by side with the tree.
 # With the platform's 25% capacity reduction on every layer the global
-# router left one track short at each of a few cells there; the top's rows
-# are sparsely filled, so a 10% reduction keeps enough room for the
-# detailed router.
-set capacity_reduction 0.10
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $capacity_reduction
+# router left one track short at each of a few cells there, so the upper
+# layers keep 10%. M2 and M3 hold the cells' pin access: with 10% there the
+# detailed router's first pass left 16,778 violations, most of them on M2
+# and M3 in the densely placed drain queues, so the global router is kept
+# off them.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

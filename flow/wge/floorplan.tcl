@@ -269,10 +269,14 @@ foreach {left right} {0 1 1 2 3 4 5 6 6 7} {
 # =============================================================================
 
 # At the foot of the register channel, its keep-out touching the spine; its
-# pins on the south edge face the sensor control in the spine
+# pins on the south edge face the sensor control in the spine. The sensor's
+# M5 pins sit on the M5 tracks when its origin lies on a multiple of the M5
+# pitch and the site width (0.432 um).
 set sensor_inst    [lindex [get_cells -hierarchical -filter "ref_name == wge_sensor"] 0]
 set sensor_name    [get_full_name $sensor_inst]
+set sensor_grid    0.432
 set sensor_x       [expr {$register_x + ($register_width - $sensor_width) / 2.0}]
+set sensor_x       [expr {round($sensor_x / $sensor_grid) * $sensor_grid}]
 set spine_top      [expr {$arm_height + $spine_height}]
 set sensor_y       [expr {$spine_top + $sensor_halo}]
 place_macro -macro_name $sensor_name -location [list $sensor_x $sensor_y] -orientation R0

@@ -14,7 +14,7 @@ WGE_REPORTS  := $(WGE_WORK)/reports/asap7/wge/base
 WGE_LOGS     := $(WGE_WORK)/logs/asap7/wge/base
 
 # Threads of every top stage
-WGE_CORES    ?= 6
+WGE_CORES    ?= 12
 
 WGE_SDC      ?= $(ROOT)/sdc/wge_flow.sdc
 WGE_FUNC_SDC ?= $(ROOT)/sdc/wge_func.sdc
@@ -110,6 +110,7 @@ top-cts: $(WGE_WORK)/cts.odb
 
 $(WGE_WORK)/cts.odb: $(WGE_WORK)/placed.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/cts.mk \
                      $(WGE_FLOW_DIR)/cts_prepare.tcl $(WGE_FLOW_DIR)/cts_repair.tcl \
+                     $(WGE_FLOW_DIR)/cts_balance.tcl \
                      $(COMMON_FLOW)/timing_summary.tcl $(WGE_LANE_VIEWS)
 	rm -f $(WGE_RESULTS)/4_* $(WGE_REPORTS)/4_*
 	$(call wge_flow,do-cts,$(DONT_USE_PNR)) \
