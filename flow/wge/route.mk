@@ -26,8 +26,11 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------
-# The stock report reads the extracted SPEF once for both corners; this
-# hook reads it for each corner and writes the summary and worst paths.
+# The stock report reads the extracted SPEF once for both corners; the
+# second hook reads it for each corner and writes the summary and worst
+# paths. The first keeps the outline's own obstructions, which the stock
+# report cannot delete.
+export PRE_FINAL_REPORT_TCL  = $(WGE_FLOW)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(WGE_ROOT)/flow/common/final_summary.tcl
 
 # -----------------------------------------------------------------------------

@@ -149,7 +149,7 @@ $(WGE_WORK)/routed.odb: $(WGE_WORK)/grt.odb
 # -----------------------------------------------------------------------------
 top-final: $(WGE_WORK)/final.gds
 
-$(WGE_WORK)/final.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl
+$(WGE_WORK)/final.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl $(WGE_FLOW_DIR)/final_prepare.tcl
 	rm -f $(WGE_RESULTS)/6_*
 	$(call wge_flow,do-final,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
 	  > $(WGE_LOGS)/final.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final.make.log; exit 1; }
