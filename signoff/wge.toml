@@ -92,13 +92,6 @@ from   = ["u_regs*copy_rows*", "u_regs*copy_cols*", "u_regs*copy_lane_mask*", "u
           "u_regs*copy_thermal*", "u_regs*copy_supply*", "u_regs*copy_clear_late*", "u_config*status_copy*"]
 reason = "held while the request or acknowledge is high, and loaded only under the synchronised request or acknowledge"
 
-# Scan inputs have no clock in functional mode, where scan_en is held low
-[[crossing]]
-scheme = "other"
-from   = ["scan_in*"]
-modes  = ["func"]
-reason = "scan inputs are unused in functional mode: scan_en is held low, so no scan flop of the top or the lanes takes them"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -107,6 +100,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; in the RTL the top chains only pass through the lanes, whose scan_out is tied low"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+# Lockup latches join scan chain segments of different clocks
+[[allow]]
+what   = "latch"
+names  = ["wge_scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching puts where a chain passes from one clock's registers to another's"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rp_rdata[27]", "rp_rdata[29]", "rp_rdata[31]"]
+reason = "these bits are zero in every register of the map, the ID value 0x5747_4501 included (interface specification, register map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rp_addr[0]", "rp_addr[1]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]",
+          "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "registers are word addressed, so the byte offset is ignored, and no writable field lies above bit 23 (interface specification, register map)"
 
 # ----------------------------------------------------------------------------
 # Power
