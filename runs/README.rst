@@ -99,6 +99,26 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 16,778 router markers after pass 1
      - 109,073
      - top not routed; see wge_first_route.rst
+   * - top-route-2
+     - wge
+     - detailed route, stopped
+     - +3.3 (flow)
+     - 0
+     - -8.0 (flow, SS)
+     - 0
+     - 64 router markers after pass 5, all at the sensor's M4 pins
+     - 109,073
+     - balanced tree kept; sensor pins moved to M5; see wge_second_route.rst
+   * - top-route-3
+     - wge
+     - GDS, sign-off
+     - +18.0
+     - 0
+     - -12.8 (57 endpoints)
+     - 0
+     - 0 (deck on 271 of 1,352 windows)
+     - 109,073
+     - SIGNOFF FAIL, items in signoff/pending (hold, scan slew, IR, sensor rail opens, scan crossing); see wge_second_route.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -109,8 +129,11 @@ less the 172.638 x 126.360 um notch.
 
 * ``wge_first_route.rst``: the top's clock tree, hold repair and global
   route, and why detailed routing did not finish.
+* ``wge_second_route.rst``: the balanced top tree, the sensor's pins, the
+  routed top, its sign-off run and flat timing.
 * ``wge_lane_first_route.rst``: the lane's clock tree, register-file
   clocks, hold margin, routing and sign-off over its three layouts.
 * ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
   paths at SS and FF, and the sign-off summary and items.
-* ``wge/``: the top's clock-tree and global-route summaries.
+* ``wge/``: the top's clock-tree, global-route and final summaries, its
+  sign-off summary and the flat-timing lines.

@@ -71,9 +71,9 @@ the resources used).
 4. Routing
 ==========
 
-Detailed routing ran on 12 threads: 12,213 markers after the first pass,
-1,392 after the third and none after the seventh, in 50 minutes (peak about
-14 GB). The final report then stopped (ODB-1111) because the stock script
+Detailed routing ran on 12 threads: 1,392 markers after the third pass and
+none after the seventh iteration; the whole run from synthesis to the routed
+database took 65 minutes. The final report then stopped (ODB-1111) because the stock script
 deletes every routing obstruction, and OpenROAD's own obstructions in the
 notch of the L cannot be deleted; ``flow/wge/final_prepare.tcl`` skips them.
 The final figures below are the flow's, with extracted parasitics.
@@ -93,7 +93,9 @@ wires stay on M2 to M7.
 5. Sign-off and flat timing
 ===========================
 
-``signoff run signoff/wge.toml`` ran in full on this layout. Its timing,
+``signoff run signoff/wge.toml`` ran in full on this layout (26 minutes of
+it in the DRC deck, which ran on 271 of the die's 1,352 windows and found
+nothing; setup +18.0 ps, power 419.8 mW). Its timing,
 which loads one corner at a time, has no setup miss and no miss on the
 sensor's EN and SEL registers, which confirms that the flow's FF figures
 above come from its two-corner session. The checks that fail are listed
