@@ -78,12 +78,62 @@ if {$no_spef} {
   foreach lane $lanes {
     read_parasitics $lane_spef -path [get_full_name $lane]
   }
-  with_output_to_variable text { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $text -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $text -> partial
+  # A driver whose net reaches no load has no wire to annotate: the clock
+  # tree's dummy loads (clkload*, outputs left open) and the input ports
+  # that nothing reads. Every other driver without parasitics fails.
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set unannotated 0
+  set partial     0
+  set loadless    0
+  set missing     {}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    cannot_run $title "report_parasitic_annotation printed no driver counts"
+  }
+  set in_list 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+      set in_list 1
+      continue
+    }
+    if {[regexp {^Found} $line]} {
+      set in_list 0
+      continue
+    }
+    set name [string trim $line]
+    if {!$in_list || $name == ""} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {$object != ""} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {[get_ports -quiet $name] != ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      cannot_run $title "unannotated driver $name is neither a pin nor a port"
+    }
+    set loads 0
+    if {$net != ""} {
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+      incr loadless
+    } else {
+      incr unannotated
+      if {[llength $missing] < 5} {
+        lappend missing $name
+      }
+    }
+  }
+  if {$unannotated + $loadless != $listed} {
+    cannot_run $title "read $unannotated + $loadless unannotated drivers of the $listed listed"
+  }
   judge parasitics [expr {$unannotated == 0 && $partial == 0}] \
     "[file tail $top_spef] for the top, [file tail $lane_spef] for each lane:\
-     $unannotated drivers without and $partial with partial parasitics"
+     $unannotated drivers without and $partial with partial parasitics\
+     [expr {$unannotated > 0 ? "(first: [join $missing {, }])" : ""}]"
+  note parasitics "$loadless drivers reach no load and have no wire (clock tree dummy loads, unread inputs)"
 
   # The trees are built: clocks propagate and port budgets count from the
   # mean arrival at the registers of both levels

@@ -95,11 +95,15 @@ reason = "held while the request or acknowledge is high, and loaded only under t
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# After stitching, each lane's first scan input is driven by the last
+# register of the top's chain segment instead of the scan_in port. With
+# scan_en at 0 the lane never reads that pin (the lane's own sign-off compares
+# it with scan_en held at 0), so it is held at 0 in both netlists.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "wge_lane/scan_in[0]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; in the RTL the top chains only pass through the lanes, whose scan_out is tied low"
+reason = "scan flops are swapped in and stitched after the floorplan; in the RTL the top chains only pass through the lanes, whose scan_out is tied low, and the lanes' first scan inputs are rewired to the top's chain segments"
 
 # ----------------------------------------------------------------------------
 # Netlist structure

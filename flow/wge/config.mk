@@ -90,6 +90,13 @@ export LAYER_PARASITICS_FILE = $(WGE_FLOW)/layer_rc.tcl
 # over the spine. At 60% the drain queues, with the hold buffers added
 # later, were packed too densely for the detailed router's pin access.
 export PLACE_DENSITY              = 0.50
+
+# Slew and capacitance are repaired to 80% and 90% of their limits, at
+# placement, after the tree and after global routing: with no margin, 72
+# scan-in and register-output pins of the lane feet came out of detailed
+# routing at up to 0.409 ns against 0.32 ns at SS (top-route-3).
+export SLEW_MARGIN                = 20
+export CAP_MARGIN                 = 10
 export POST_GLOBAL_PLACE_TCL      = $(WGE_FLOW)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN          = 1
 export GPL_ROUTABILITY_DRIVEN     = 1

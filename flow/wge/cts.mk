@@ -34,8 +34,10 @@ export POST_CTS_TCL       = $(WGE_FLOW)/cts_repair.tcl
 export WGE_CTS_SDC        = $(SDC_FILE)
 
 # Repair margins, in the SDC's ps, here and after global routing. The top's
-# own paths end in its registers, which flat timing reads as the top does;
-# 5 ps of hold covers the step from global-route to extracted parasitics.
+# own paths end in its registers, which flat timing reads as the top does.
+# Hold: with 5 ps, the routed top (top-route-3) missed hold by up to 12.8 ps
+# at FF on scan-in pins of the lane feet, which global-route parasitics had
+# put within the margin; 15 ps covers that step.
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 5
+export HOLD_SLACK_MARGIN   = 15
 export TNS_END_PERCENT     = 100

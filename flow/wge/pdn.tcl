@@ -52,6 +52,8 @@ set sensor_y1  [expr {[$sensor_box yMax] / double($dbu)}]
 # sensor's pins. The core mesh keeps 2 um from all of it.
 set pad_half       [expr {$bump_pad / 2.0}]
 set strap_offsets  {-6.0 -2.0 2.0 6.0}
+set column_offsets {-10.0 -5.0 0.0 5.0 10.0}
+set column_width   1.92
 set mesh_width     1.6
 set rail_m7_width  0.544
 set rail_clearance 2.0
@@ -129,22 +131,30 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 over the whole die: a VDD and a VSS strap every 10.8 um, which cross
-# every lane's M6 pins and every M8 strap
-set m7_pitch 10.8
+# M7 over the top's own rows: a VDD and a VSS strap every 5.4 um. Over the
+# lanes the lanes' grid below takes M7 whole (the top routes no signal there).
+set m7_pitch 5.4
 add_pdn_stripe -grid core -layer M7 -width $rail_m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2.0 - $rail_m7_width}] -offset 1.0
 
-# M8 and M9 follow the bump lattice: four straps under each pad's square, the
-# other rail's straps 25 um away
-# (pdngen's offset is the first strap's centre).
-set rail_gap [expr {$bump_pitch / 2.0 - $mesh_width}]
-foreach offset $strap_offsets {
+# M8 over the whole die: 1.6 um straps, VDD and VSS alternating 2.7 um apart,
+# so that a lane's current reaches M8 within 2.7 um of the M6 pin that it
+# leaves. (Straps of 0.9 um alternating 1.4 um apart, with the same share
+# of M8, raised the drop at the lanes from 1.56% to 1.79%: a lane's current
+# crosses up to 15 um of M8 to reach the nearest M9 column of that rail.)
+set m8_width 1.6
+set m8_pitch 5.4
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset 1.0 -starts_with POWER
+
+# M9 in columns under the bump pads: each rail's column is five 1.92 um
+# straps 5 um apart (22 um in all), centred on its pads' x, so that VDD and
+# VSS columns alternate every 25 um with 3 um between them. (pdngen drops a
+# strap that stands 2 um or less from one of another strap command.)
+foreach offset $column_offsets {
   set centre [expr {$lattice_step + $offset}]
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $bump_pitch -spacing $rail_gap \
-    -offset $centre -starts_with POWER
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $bump_pitch -spacing $rail_gap \
-    -offset $centre -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width $column_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2.0 - $column_width}] -offset $centre -starts_with POWER
 }
 
 # Via pitches that the ASAP7 deck accepts between the upper layers
@@ -155,9 +165,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Lanes: the M7 straps drop onto the lanes' M6 pins
+# Lanes: the drop analysis draws each lane's current from the middle of each
+# of its M6 pins, so M7 over a lane is a solid set of straps, VDD and VSS
+# alternating 0.616 um apart, with a VDD strap and a VSS strap each 0.308 um
+# from the lane's vertical centre line; each lands on every M6 pin of its net
+# and rises to every M8 strap of its net that it crosses.
+set lane_m7_pitch [expr {2 * ($rail_m7_width + 0.072)}]
+set lane_width    [expr {[[[ord::get_db] findMaster wge_lane] getWidth] / double($dbu)}]
+set lane_centre   [expr {$lane_width / 2.0}]
+set lane_first    [expr {$lane_centre - 0.308 - $lane_m7_pitch * floor(($lane_centre - 0.308 - $rail_m7_width) / $lane_m7_pitch)}]
 define_pdn_grid -name lanes -macro -cells wge_lane -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid lanes -layer M7 -width $rail_m7_width -pitch $lane_m7_pitch \
+  -spacing [expr {$lane_m7_pitch / 2.0 - $rail_m7_width}] -offset $lane_first -starts_with POWER
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.11 0.08}
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 # The stock step runs pdngen after this file; sensor_rail.tcl then removes
 # the keep-outs and draws the sensor rail from the variables set here.

@@ -3,8 +3,8 @@
 # =============================================================================
 # Each stage keeps its database under $(WGE_WORK) and reruns only when its
 # own inputs change: top-synth, top-floorplan, top-place, top-cts,
-# top-route, top-final. The lane comes in as the lane flow's abstract (LEF
-# and Liberty) and, for the GDS, its layout.
+# top-route, top-final (with top-eco). The lane comes in as the lane flow's
+# abstract (LEF and Liberty) and, for the GDS, its layout.
 
 WGE_FLOW_DIR := $(ROOT)/flow/wge
 WGE_CONFIG   := $(WGE_FLOW_DIR)/config.mk
@@ -37,7 +37,7 @@ WGE_LANE_VIEWS   = $(addprefix $(BUILD)/wge_lane/abstract/,wge_lane.lef wge_lane
 WGE_SENSOR_VIEWS = $(addprefix $(ROOT)/views/,wge_sensor.lef wge_sensor_slow.lib wge_sensor_fast.lib)
 WGE_LANE_GDS     = $(BUILD)/wge_lane/final.gds
 
-.PHONY: top top-synth top-floorplan top-place top-bumps top-image top-cts top-route top-final
+.PHONY: top top-synth top-floorplan top-place top-bumps top-image top-cts top-route top-final top-eco
 
 top: top-final top-bumps top-image
 
@@ -66,6 +66,7 @@ top-floorplan: $(WGE_WORK)/floorplan.odb
 $(WGE_WORK)/floorplan.odb: $(WGE_WORK)/synth.v $(WGE_CONFIG) $(WGE_FLOW_DIR)/floorplan.tcl \
                            $(WGE_FLOW_DIR)/layer_rc.tcl \
                            $(WGE_FLOW_DIR)/pdn.tcl $(WGE_FLOW_DIR)/sensor_rail.tcl \
+                           $(WGE_FLOW_DIR)/supply_shapes.tcl \
                            $(WGE_FLOW_DIR)/bumps.tcl $(WGE_FLOW_DIR)/scan_swap.tcl
 	rm -f $(WGE_RESULTS)/2_*
 	$(call wge_flow,do-floorplan,$(DONT_USE_PNR)) \
@@ -145,14 +146,37 @@ $(WGE_WORK)/routed.odb: $(WGE_WORK)/grt.odb
 	cp $(WGE_RESULTS)/5_route.odb $@
 
 # -----------------------------------------------------------------------------
-# Final database, extraction, reports and GDS with the lanes merged
+# Final database, extraction and reports; then the ECO on the routed top
+# with its extracted parasitics, and the final report again
 # -----------------------------------------------------------------------------
 top-final: $(WGE_WORK)/final.gds
+top-eco: $(WGE_WORK)/final.odb
 
-$(WGE_WORK)/final.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl $(WGE_FLOW_DIR)/final_prepare.tcl
+$(WGE_WORK)/final_pre_eco.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl $(WGE_FLOW_DIR)/final_prepare.tcl
 	rm -f $(WGE_RESULTS)/6_*
 	$(call wge_flow,do-final,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
 	  > $(WGE_LOGS)/final.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final.make.log; exit 1; }
+	cp $(WGE_REPORTS)/6_final_summary.txt $(WGE_WORK)/final_pre_eco_summary.txt
+	cp $(WGE_RESULTS)/6_final.spef $(WGE_WORK)/final_pre_eco.spef
+	cp $(WGE_RESULTS)/6_final.sdc $(WGE_WORK)/final_pre_eco.sdc
+	cp $(WGE_RESULTS)/6_final.odb $@
+
+# The ECO repairs hold on extracted parasitics, where 5 ps covers the
+# difference between the flow's and sign-off's timing of the same SPEF.
+WGE_ECO_HOLD_MARGIN ?= 5
+
+$(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(WGE_FLOW_DIR)/eco.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
+                      $(COMMON_FLOW)/timing_summary.tcl
+	rm -f $(WGE_RESULTS)/6_1_fill.* $(WGE_RESULTS)/6_final.* $(WGE_REPORTS)/6_eco_*
+	cp $< $(WGE_RESULTS)/6_eco_in.odb
+	cp $(WGE_WORK)/final_pre_eco.sdc $(WGE_RESULTS)/6_eco_in.sdc
+	$(call wge_script,$(WGE_FLOW_DIR)/eco.tcl,6_eco,ECO_INPUT_ODB=6_eco_in.odb ECO_INPUT_SDC=6_eco_in.sdc \
+	  ECO_INPUT_SPEF=$(WGE_WORK)/final_pre_eco.spef ECO_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
+	  ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN))
+	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
+	cat $(WGE_WORK)/eco_summary.txt
+	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
+	  > $(WGE_LOGS)/final_eco.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final_eco.make.log; exit 1; }
 	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,6_2_cell_report,REPORT_ODB=6_final.odb)
 	cp $(WGE_REPORTS)/6_final_summary.txt $(WGE_WORK)/final_summary.txt
 	cp $(WGE_REPORTS)/6_final.cells.txt $(WGE_WORK)/final_cells.txt

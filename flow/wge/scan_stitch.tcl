@@ -69,27 +69,32 @@ proc output_net {block inst} {
   return $net
 }
 
-# Puts each synchroniser's second stage right after its first
-proc pair_stages {order} {
-  set names [dict create]
-  foreach inst $order {
-    dict set names [$inst getName] $inst
+# Puts each synchroniser's second stage right after its first. Synthesis
+# names a synchroniser's second stage after the output that it drives
+# (sync_out) or keeps its own name (stage2), and appends the flop type.
+proc second_stage_of {name names} {
+  if {![regexp {^(.*)stage1(\$.*)?$} $name -> prefix suffix]} {
+    return ""
   }
-  set result {}
-  set placed [dict create]
-  foreach inst $order {
-    set name [$inst getName]
-    if {[dict exists $placed $name]} {
-      continue
-    }
-    lappend result $inst
-    dict set placed $name 1
-    if {[string match *stage1* $name]} {
-      set second [string map {stage1 stage2} $name]
-      if {[dict exists $names $second] && ![dict exists $placed $second]} {
-        lappend result [dict get $names $second]
-        dict set placed $second 1
+  foreach stem {stage2 sync_out} {
+    set head "${prefix}${stem}"
+    foreach candidate [dict keys $names] {
+      if {[string equal -length [string length $head] $head $candidate]
+          && [regexp {^(\$[^.]*)?$} [string range $candidate [string length $head] end]]} {
+        return $candidate
       }
+    }
+  }
+  return ""
+}
+
+proc pair_stages {order} {
+  set result {}
+  foreach inst $order {
+    lappend result $inst
+    set name [$inst getName]
+    if {[dict exists $::wge_scan_followers $name]} {
+      lappend result [dict get $::wge_scan_followers $name]
     }
   }
   return $result
@@ -116,6 +121,40 @@ foreach inst [$block getInsts] {
   } else {
     utl::error FLW 980 "wge scan: [$inst getName] is clocked from '$port'"
   }
+}
+
+# Each synchroniser's second stage is taken out of the strips and follows
+# its first stage wherever that lies
+set all_names [dict create]
+foreach inst [concat $core_registers $port_registers] {
+  dict set all_names [$inst getName] $inst
+}
+set ::wge_scan_followers [dict create]
+set seconds [dict create]
+dict for {name inst} $all_names {
+  if {![string match *stage1* $name]} {
+    continue
+  }
+  set second [second_stage_of $name $all_names]
+  if {$second == ""} {
+    utl::error FLW 982 "wge scan: no second stage found for $name"
+  }
+  set second_inst [dict get $all_names $second]
+  if {[clock_port [$inst findITerm CLK]] != [clock_port [$second_inst findITerm CLK]]} {
+    utl::error FLW 983 "wge scan: $name and $second are on different clocks"
+  }
+  dict set ::wge_scan_followers $name $second_inst
+  dict set seconds $second 1
+  utl::info FLW 984 "wge scan: $second follows $name"
+}
+foreach list_name {core_registers port_registers} {
+  set kept {}
+  foreach inst [set $list_name] {
+    if {![dict exists $seconds [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  set $list_name $kept
 }
 
 # Lanes ordered by the centre of their foot along x

@@ -18,61 +18,8 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
-# Via array over the overlap of two boxes (um), lower and upper layer named,
-# with the cut pitch {x y} that the deck accepts on that pair of layers
-proc add_via_array {swire lower upper box_a box_b cut_pitch} {
-  set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  set dbu   [$block getDbUnitsPerMicron]
-  set x0 [expr {max([lindex $box_a 0], [lindex $box_b 0])}]
-  set y0 [expr {max([lindex $box_a 1], [lindex $box_b 1])}]
-  set x1 [expr {min([lindex $box_a 2], [lindex $box_b 2])}]
-  set y1 [expr {min([lindex $box_a 3], [lindex $box_b 3])}]
-  if {$x1 <= $x0 || $y1 <= $y0} {
-    return 0
-  }
-  set rule   [$tech findViaGenerateRule "${upper}_${lower}"]
-  set cut    [expr {[[$tech findLayer [string map {M V} $lower]] getWidth] / double($dbu)}]
-  set enclosure 0.011
-  lassign $cut_pitch pitch_x pitch_y
-  set cols   [expr {int((($x1 - $x0) - 2 * $enclosure - $cut) / $pitch_x) + 1}]
-  set rows   [expr {int((($y1 - $y0) - 2 * $enclosure - $cut) / $pitch_y) + 1}]
-  if {$cols < 1 || $rows < 1} {
-    return 0
-  }
-  set name   [format "wge_sns_%s_%s_%dx%d_%d_%d" $lower $upper $cols $rows \
-                [expr {round($pitch_x * $dbu)}] [expr {round($pitch_y * $dbu)}]]
-  set via    [$block findVia $name]
-  if {$via == "NULL"} {
-    set via [odb::dbVia_create $block $name]
-    $via setViaGenerateRule $rule
-    set params [$via getViaParams]
-    $params setBottomLayer [$tech findLayer $lower]
-    $params setCutLayer    [$tech findLayer [string map {M V} $lower]]
-    $params setTopLayer    [$tech findLayer $upper]
-    $params setXCutSize    [expr {round($cut * $dbu)}]
-    $params setYCutSize    [expr {round($cut * $dbu)}]
-    $params setXCutSpacing [expr {round(($pitch_x - $cut) * $dbu)}]
-    $params setYCutSpacing [expr {round(($pitch_y - $cut) * $dbu)}]
-    $params setXBottomEnclosure [expr {round($enclosure * $dbu)}]
-    $params setYBottomEnclosure [expr {round($enclosure * $dbu)}]
-    $params setXTopEnclosure    [expr {round($enclosure * $dbu)}]
-    $params setYTopEnclosure    [expr {round($enclosure * $dbu)}]
-    $params setNumCutRows  $rows
-    $params setNumCutCols  $cols
-    $via setViaParams $params
-  }
-  odb::dbSBox_create $swire $via \
-    [expr {round(($x0 + $x1) / 2.0 * $dbu)}] [expr {round(($y0 + $y1) / 2.0 * $dbu)}] STRIPE
-  return 1
-}
-
-proc add_box {swire layer box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
-    [expr {round([lindex $box 0] * $dbu)}] [expr {round([lindex $box 1] * $dbu)}] \
-    [expr {round([lindex $box 2] * $dbu)}] [expr {round([lindex $box 3] * $dbu)}] STRIPE
-}
+# Via arrays and boxes of the supply nets (add_via_array, add_box)
+source $::env(WGE_FLOW)/supply_shapes.tcl
 
 # The sensor's supply pins on M6, in um, by net; the sensor stands in R0
 if {[$sensor getOrient] != "R0"} {
@@ -138,7 +85,13 @@ foreach pad $sensor_pads {
   set strap_x [lindex $rail_strap_x $side]
   incr side
 
+  # The sensor comes without a layout, so its M6 supply pins exist only in
+  # its LEF: the rail draws an M6 pad of its own over each pin, which the
+  # straps' V6 vias land on and which the GDS then carries
   set pins [dict get $sensor_pins $name]
+  foreach pin $pins {
+    add_box $swire M6 $pin
+  }
   set pin_y0 $sensor_y1
   set pin_y1 $sensor_y0
   foreach pin $pins {
