@@ -2,6 +2,7 @@
 # eco.tcl    Hold and slew repair on the routed top, with extracted parasitics
 # =============================================================================
 # Run through the flow's 'run' target after the final report (make top-eco).
+# With ECO_SIGNAL_REPAIR = 0 only the supply fix below is made.
 # Reads ECO_INPUT_ODB (the routed, filled database of the final report) with
 # its SDC and the extracted SPEF at both corners, repairs what the routed
 # parasitics show and global-route parasitics hid:
@@ -92,6 +93,19 @@ utl::info FLW 992 "wge eco: $rail_arrays sensor-rail V6 arrays drawn again"
 # -----------------------------------------------------------------------------
 # Edits
 # -----------------------------------------------------------------------------
+# ECO_SIGNAL_REPAIR = 0 leaves the signal nets as they are: the detailed
+# router, run on the routed top after 27 new cells (top-route-4), stopped in
+# its third pass with DRT-1231 (a drain-queue register's D pin that no
+# longer had an access point, on a net the ECO had not touched).
+set signal_repair [expr {[info exists ::env(ECO_SIGNAL_REPAIR)] ? $::env(ECO_SIGNAL_REPAIR) : 1}]
+if {!$signal_repair} {
+  utl::info FLW 993 "wge eco: signal repair off; the signal nets are left as routed"
+  write_timing_summary $summary "After the ECO (signal nets unchanged)"
+  orfs_write_db $::env(ECO_OUTPUT_ODB)
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC) [file rootname $::env(ECO_OUTPUT_ODB)].sdc
+  exit
+}
+
 # Cells that exist now keep their place; only the new and resized ones move.
 set before [dict create]
 foreach inst [$block getInsts] {
