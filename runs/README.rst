@@ -119,6 +119,16 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 (deck on 271 of 1,352 windows)
      - 109,073
      - SIGNOFF FAIL, items in signoff/pending (hold, scan slew, IR, sensor rail opens, scan crossing); see wge_second_route.rst
+   * - top-route-4
+     - wge
+     - GDS, ECO (supply only), sign-off
+     - +0.1
+     - 0
+     - -1.2 (1 endpoint; SS -0.9)
+     - 0
+     - 0 (deck on sampled windows)
+     - 109,073
+     - SIGNOFF FAIL with slack, electrical (3 slew pins) and record open; drop 2.84/2.94%; see wge_third_route.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -131,9 +141,12 @@ less the 172.638 x 126.360 um notch.
   route, and why detailed routing did not finish.
 * ``wge_second_route.rst``: the balanced top tree, the sensor's pins, the
   routed top, its sign-off run and flat timing.
+* ``wge_third_route.rst``: the bump-fed power mesh, the scan stitch past
+  synchronisers, the repair margins, the ECO stage and the sign-off run of
+  top-route-4.
 * ``wge_lane_first_route.rst``: the lane's clock tree, register-file
   clocks, hold margin, routing and sign-off over its three layouts.
 * ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
   paths at SS and FF, and the sign-off summary and items.
-* ``wge/``: the top's clock-tree, global-route and final summaries, its
-  sign-off summary and the flat-timing lines.
+* ``wge/``: the top's clock-tree, global-route, final and ECO summaries,
+  its sign-off summary and recheck, and the flat-timing lines (top-route-4).

@@ -12,23 +12,27 @@ the register block and the control of the thermal and supply sensor macro
 ## Status
 
 The design is **not signed off**. Both levels are built at full size and
-routed to GDS. The lane is signed off; the top's first whole sign-off run
-fails on the items listed in `signoff/pending`. Figures come from the lane's
-runs of commit 00b32aa and the top's run top-route-3 (flow of commit b6ff498,
-final report from a38d3dc); `runs/README.rst` names the run of each figure.
+routed to GDS. The lane is signed off. The top's sign-off run of top-route-4
+has three open items, listed in `signoff/pending`: hold short by 0.9 ps (SS)
+and 1.2 ps (FF) at one scan-in endpoint each, three pins 12 ps over the
+slew limit at SS, and the record row that only a passing run writes. Lane
+figures come from the lane's runs of commit 00b32aa; top figures from
+top-route-4 (flow of commit f47104d to routing, ECO stage of commit
+4cca584); `runs/README.rst` names the run of each figure.
 
 The status of each level and area of work is given in the table below.
 
 | Item | State | Figure (run) |
 |---|---|---|
 | Lane `wge_lane` | **closed**: SIGNOFF PASS, 28 checks passed | setup +6.5 ps at SS, hold +6.8 ps at FF, both modes (lane-route-3) |
-| Top `wge` | **open**: routed with no DRC marker, GDS merged with the lanes; SIGNOFF FAIL | setup +18.0 ps at SS; hold -12.8 ps at FF (57 endpoints on scan-in pins) (top-route-3) |
-| Engine sign-off | **open**: hold, scan-in slew (72 pins), a lockup latch behind a reset synchroniser, stitched lane scan inputs in equivalence, sensor-rail opens in the GDS, static drop; see `signoff/pending` | top-route-3 |
+| Top `wge` | **open**: SIGNOFF FAIL; 22 checks pass, among them drc, lvs, ir, routing, crossings, equiv, clocks and power | setup +0.1 ps at SS; hold -0.9 ps at SS and -1.2 ps at FF, one endpoint each; slew 0.332 ns on 3 pins at SS (top-route-4) |
+| Engine sign-off | **open**: hold and slew above; the ECO stage that repairs them stops in detailed routing (DRT-1231) and runs with signal repair off | top-route-4, `runs/wge_third_route.rst` |
 | Function | closed at both levels: bench, coverage, mutants | top 99.8% lines, 99.2% branches; lane 99.7% lines, 98.7% branches |
-| Flat timing across levels | open: func hold -15.1 ps at FF (89 endpoints), setup +8.9 ps at SS; 2,591 drivers without parasitics not traced | `make flat-sta`, `runs/wge/flat_sta.txt` |
-| Stacked IR drop and sensor-rail drop | open: top 7.33% (VDD) and 8.32% (VSS) at the lanes' supply points against a 1.2% share; sensor rail 0.04% | top-route-3; lane 1.44% |
-| Top clock skew | clocks check passes; registers at 482 to 561 ps at SS, 91.4 ps across both levels | top-route-3, flat timing |
-| Scan | chains stitched at both levels; lane flush passes; top flush passes on the placed netlist (25 min, outside CI) | `scripts/scan_flush.sh` |
+| Flat timing across levels | open: func hold -0.9 ps at SS and -1.2 ps at FF (one endpoint each, as in the hierarchical run), func setup +8.8 ps at SS; shift passes (hold +33.4 ps SS, +12.9 ps FF); every driver with a load is annotated | `make flat-sta`, `runs/wge/flat_sta.txt` |
+| Static IR drop | signoff's ir check passes at both levels; the project's share check fails: top 2.84% (VDD) and 2.94% (VSS) against a 1.2% share, set by the bottom row above the notch, whose edge rail has no M5 strap over it; at the lanes' supply points the top drops 1.36% and 1.49% | top-route-4; lane 1.44% |
+| Sensor rail | closed: 0.04% (VDD_SNS) and 0.49% (VSS_SNS); LVS passes | top-route-4 |
+| Top clock skew | clocks check passes; clk registers at 466 to 554 ps at SS; 94.8 ps across both levels | top-route-4, flat timing |
+| Scan | chains stitched at both levels, no chain through a synchroniser's first stage (crossings passes); lane flush passes; top flush passes on the routed netlist (25 min, outside CI) | `scripts/scan_flush.sh`, top-route-4 |
 
 ## Targets against results
 
@@ -36,18 +40,18 @@ Each target of the requirements is listed with its measured value.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz at SS, hold at SS and FF | lane met (+6.5 ps setup, +6.8 ps hold); top setup +18.0 ps, hold -12.8 ps at FF | lane-route-3; top-route-3 |
+| Core clock | 937.5 MHz at SS, hold at SS and FF | lane met (+6.5 ps setup, +6.8 ps hold); top setup +0.1 ps, hold -0.9 ps at SS and -1.2 ps at FF (one endpoint each) | lane-route-3; top-route-4 |
 | Throughput | at most 85 cycles per token at 50% density | 80.86 (4 products per cycle); 96.86 with the drain of a 64-token batch | top bench `test=workload` |
 | Lane size | about 24,000 cells, 6 regfiles | 20,619 synthesised, 24,627 placed after repair, tree and hold buffers | lane-route-3 |
-| Top size | about 14,000 cells, no SRAM | 18,733 synthesised (ceiling 28,000), 26,190 after tree, hold and routing repair | top-route-3 |
+| Top size | about 14,000 cells, no SRAM | 18,733 synthesised (ceiling 28,000), 30,410 after tree, hold and routing repair (7,704 hold buffers at a 15 ps margin) | top-route-4 |
 | Lane utilisation | 52% | 51.2% | lane-route-3 |
 | Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on top-place-1 |
 | SLVT share | at most 35% | 14.0% of the engine's placed cells | `scripts/slvt_share.tcl` |
 | Outline and edges | L around the notch; operand and drain ports on the notch's inner edges, register port and throttle on the far long edge | met | `scripts/check_floorplan.tcl` |
-| Layers | lanes M1 to M6, top to M7, M8 and M9 power | met at both levels (sign-off routing check) | lane-route-3; top-route-3 |
-| Static IR drop | lane 1.8% and top 1.2% of the 3% core share, 2% sensor rail | lane 1.44%; top 7.33% VDD, 8.32% VSS (not met); sensor rail 0.04% | lane-route-3; top-route-3 |
-| Sensor rail | reaches only the sensor and its two pads | grid check passes; open in the GDS, where the sensor has no M6 pins | top-route-3 |
-| Power | not specified | 419.8 mW for the engine in `test=workload` (lanes counted from their own runs) | top-route-3 |
+| Layers | lanes M1 to M6, top to M7, M8 and M9 power | met at both levels (sign-off routing check) | lane-route-3; top-route-4 |
+| Static IR drop | lane 1.8% and top 1.2% of the 3% core share, 2% sensor rail | lane 1.44%; top 2.84% VDD, 2.94% VSS (share not met; stacked worst points 4.28% and 4.36%); sensor rail 0.49% | lane-route-3; top-route-4; `make ir-shares` |
+| Sensor rail | reaches only the sensor and its two pads | grid and LVS checks pass | top-route-4 |
+| Power | not specified | 419.6 mW for the engine in `test=workload` (lanes counted from their own runs) | top-route-4 |
 | Clock uncertainty, derates, port budgets | 32/10 ps, 5% (10% typical-only), 430/480/530 ps, 4.5 ns | met by the early checks at both levels | `make ci` |
 
 ## Build and test
@@ -61,7 +65,7 @@ Verilog, KLayout and the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, both levels through placement, `signoff run --early` at both levels, and the floorplan, scan, SLVT, channel and four-state checks |
 | `make bench` | both testbenches on the RTL with Verilator |
 | `make lane` | the lane from RTL to GDS and its views (`build/wge_lane/`) |
-| `make top` | the top from RTL to GDS (`build/wge/`), about 80 minutes on 12 threads |
+| `make top` | the top from RTL to GDS (`build/wge/`), about 100 minutes on 12 threads, with the ECO stage (`make top-eco`) after the final report |
 | `make signoff` | rebuilds both levels and runs the full `signoff run` on each, then the project's own checks |
 | `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels after `make signoff` |
 | `make check-demos` | shows each of the project's own checks failing on its bad input |
@@ -78,7 +82,7 @@ committed files.
 | `model/` | bit-exact reference model, its tests and the vector generator |
 | `tb/`, `tests/` | testbenches, generated vectors and the checks' test inputs |
 | `sdc/` | constraints by level and mode |
-| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree and routing scripts (no ECO stage yet) |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts |
 | `scripts/` | the project's own measurements (floorplan targets, SLVT share, channels, IR shares, scan flush, four-state reset, flat timing) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, integration notes |
