@@ -354,11 +354,20 @@ Layer           Straps
 M1, M2          0.018 um rails under the top's rows
 M5, M6          0.12 um and 0.288 um straps, a pair every 5.4 um, in the top
                 region
-M7              0.544 um, a VDD and a VSS strap every 10.8 um over the whole
-                die, crossing every lane's M6 pins and every M8 strap
-M8, M9          1.6 um, four straps 4 um apart under each bump's square, on
-                the bump lattice, the other rail's straps 25 um away
+M7              0.544 um, a VDD and a VSS strap every 5.4 um over the top's
+                rows; over each lane a solid set of 0.544 um straps, VDD and
+                VSS alternating 0.616 um apart, landing on every M6 pin of
+                the lane with 15 V6 cuts
+M8              1.6 um, VDD and VSS alternating 2.7 um apart over the whole
+                die
+M9              columns of five 1.92 um straps 5 um apart, centred under each
+                bump column, VDD and VSS columns alternating every 25 um
 ==============  ================================================================
+
+A lane's current leaves its M6 pins into the M7 straps above them and
+reaches M8 within 2.7 um. Signal pins on M5 keep 0.2 um clear of the M5
+straps, because the grid generator cuts a strap short where it meets a pin,
+and the rows under the pin would then have no via up to M5.
 
 The sensor rail has its own geometry. Each sensor pad carries four 1.6 um M9
 and M8 straps under its square, like a core pad, and two 0.544 um M7 straps

@@ -7,6 +7,7 @@
 # its SDC and the extracted SPEF at both corners, repairs what the routed
 # parasitics show and global-route parasitics hid:
 #   - slew and capacitance (repair_design, with the flow's margins),
+#   - setup, at ECO_SETUP_MARGIN (repair_timing -setup),
 #   - hold, at ECO_HOLD_MARGIN (repair_timing -hold), which is smaller
 #     than the flow's since the parasitics are now the extracted ones,
 # legalises only the new and resized cells, routes the changed nets again
@@ -27,18 +28,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(ECO_INPUT_SPEF)
 }
-
-# With both corners in one session, the divided clocks (cnv_div at the
-# conversion clock's gate, cnv_clk behind it) take the slow corner's latency
-# up to the divider at the fast corner as well: the gate's enable and the
-# sensor's EN and SEL registers then read 190 to 350 ps short of hold at FF
-# here, where sign-off, one corner at a time, finds them met. Hold into
-# those two clocks is left to sign-off and not repaired here.
-set divided_clocks [get_clocks -quiet {cnv_div cnv_clk}]
-if { [llength $divided_clocks] != 2 } {
-  utl::error FLW 990 "wge eco: expected the clocks cnv_div and cnv_clk, found [llength $divided_clocks]"
-}
-set_false_path -hold -to $divided_clocks
 
 set summary $::env(REPORTS_DIR)/6_eco_summary.txt
 file delete $summary
@@ -93,10 +82,7 @@ utl::info FLW 992 "wge eco: $rail_arrays sensor-rail V6 arrays drawn again"
 # -----------------------------------------------------------------------------
 # Edits
 # -----------------------------------------------------------------------------
-# ECO_SIGNAL_REPAIR = 0 leaves the signal nets as they are: the detailed
-# router, run on the routed top after 27 new cells (top-route-4), stopped in
-# its third pass with DRT-1231 (a drain-queue register's D pin that no
-# longer had an access point, on a net the ECO had not touched).
+# ECO_SIGNAL_REPAIR = 0 leaves the signal nets as they are.
 set signal_repair [expr {[info exists ::env(ECO_SIGNAL_REPAIR)] ? $::env(ECO_SIGNAL_REPAIR) : 1}]
 if {!$signal_repair} {
   utl::info FLW 993 "wge eco: signal repair off; the signal nets are left as routed"
@@ -116,7 +102,71 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# -----------------------------------------------------------------------------
+# Hold into the sensor's EN and SEL registers, at SS
+# -----------------------------------------------------------------------------
+# cnv_clk reaches these registers through the divider and the conversion
+# gate, about 500 ps after clk reaches their clk-domain drivers. The tree's
+# hold repair stops short of them at SS (top-route-5: -47.6 ps after global
+# routing), since the FF view of a session with both corners is wrong for
+# them (below). Each D pin gets delay buffers until its SS hold slack
+# reaches ECO_HOLD_MARGIN, while its SS setup slack stays above 100 ps.
+set slow_scene [lindex [sta::scenes] 0]
+if { $slow_scene != "slow" } {
+  utl::error FLW 995 "wge eco: expected the slow scene first, found $slow_scene"
+}
+set sensor_buffers 0
+foreach pin [get_pins -quiet [all_registers -clock cnv_clk -edge_triggered -data_pins]] {
+  set pin_name [get_full_name $pin]
+  for {set round 0} {$round < 12} {incr round} {
+    set slacks {}
+    foreach min_max {min max} {
+      set path [find_timing_paths -to $pin -path_delay $min_max -scenes $slow_scene]
+      if { [llength $path] != 1 } {
+        utl::error FLW 996 "wge eco: no SS path to $pin_name"
+      }
+      lappend slacks [get_property [lindex $path 0] slack]
+    }
+    lassign $slacks hold_slack setup_slack
+    if { $hold_slack >= $::env(ECO_HOLD_MARGIN) || $setup_slack < 100 } {
+      break
+    }
+    # By odb: insert_buffer legalises its cell and stops with SIGFPE in a
+    # session that has not run the detailed placer.
+    set name     wge_eco_sensor_hold_$sensor_buffers
+    set load     [sta::sta_to_db_pin $pin]
+    set net      [$load getNet]
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set new_net  [odb::dbNet_create $block ${name}_net]
+    $load disconnect
+    $load connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    set box      [[$load getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr sensor_buffers
+  }
+  utl::info FLW 997 [format "wge eco: %s SS hold %.1f ps, setup %.1f ps" $pin_name $hold_slack $setup_slack]
+}
+utl::info FLW 998 "wge eco: $sensor_buffers delay buffers ahead of the sensor's EN and SEL registers"
+
+# With both corners in one session, the divided clocks (cnv_div at the
+# conversion clock's gate, cnv_clk behind it) take the slow corner's latency
+# up to the divider at the fast corner as well: the gate's enable and the
+# sensor's EN and SEL registers then read 190 to 350 ps short of hold at FF
+# here, where sign-off, one corner at a time, finds them met. Likewise the
+# sensor's capture register read 29 ps short of setup at FF from cnv_clk.
+# Paths into and out of those two clocks are left out of the repair below.
+set divided_clocks [get_clocks -quiet {cnv_div cnv_clk}]
+if { [llength $divided_clocks] != 2 } {
+  utl::error FLW 990 "wge eco: expected the clocks cnv_div and cnv_clk, found [llength $divided_clocks]"
+}
+set_false_path -to $divided_clocks
+set_false_path -from $divided_clocks
+
 repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10 -verbose
 
 # -----------------------------------------------------------------------------
@@ -142,10 +192,54 @@ check_placement
 # -----------------------------------------------------------------------------
 # Routing of the changed nets
 # -----------------------------------------------------------------------------
-# Every net on a new or resized cell loses its wires and is routed again.
+# Every net on a new or resized cell loses its wires and is routed again,
+# and so does every signal net of the cells beside it in its own row and
+# the rows above and below. A new cell changes its neighbours' pin access:
+# on the routed top (top-route-4) the router stopped with DRT-1231 at a
+# register's D pin beside a new hold buffer, whose net it had kept.
+
+# Signal nets of a cell, clock nets too unless 'without_clocks'
+proc cell_nets {inst {without_clocks 0}} {
+  set skipped {POWER GROUND}
+  if { $without_clocks } {
+    lappend skipped CLOCK
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni $skipped } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc unroute_nets {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isCoreAutoPlaceable] } {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbour_reach [expr {round(1.0 * $dbu)}]
+
 set changed_nets [dict create]
 set added 0
 set resized 0
+set neighbours 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -157,28 +251,68 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed_nets [$net getName] $net
+  foreach net [cell_nets $inst] {
+    dict set changed_nets [$net getName] $net
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $neighbour_reach}]
+  set x1 [expr {[$box xMax] + $neighbour_reach}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if { ![dict exists $rows $y] } {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry left right other
+      if { $right >= $x0 && $left <= $x1 && $other != $inst } {
+        incr neighbours
+        foreach net [cell_nets $other 1] {
+          dict set changed_nets [$net getName] $net
+        }
+      }
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 991 "wge eco: $added cells added, $resized resized, [dict size $changed_nets] nets routed again"
+set unrouted [unroute_nets [dict values $changed_nets]]
+utl::info FLW 991 "wge eco: $added cells added, $resized resized, $neighbours neighbours, $unrouted nets routed again"
 global_route -end_incremental
 
+# Should the router still stop on a pin without access point (DRT-1231),
+# that pin's net and its cell's other nets lose their wires too, and the
+# routing starts again, up to three times.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if { $message != "DRT-1231" || [llength $pins] == 0 || $attempt == 3 } {
+      error $message
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if { $inst == "NULL" } {
+        error "wge eco: DRT-1231 names $pin, which is not in the database"
+      }
+      lappend nets {*}[cell_nets $inst]
+    }
+    utl::warn FLW 994 "wge eco: routing attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [unroute_nets $nets] of their nets lose their wires"
+  }
+}
+route_eco $route_args
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $route_args
   incr antenna_rounds
 }
 

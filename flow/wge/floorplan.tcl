@@ -343,6 +343,23 @@ proc bus_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
+# Pins on M5 keep clear of the core grid's M5 straps (pdn.tcl: a VSS and a
+# VDD strap from 0.24 to 0.552 um in every 5.4 um). pdngen cuts a strap
+# short where it meets a pin, so the rows under the drain port had no via
+# up to M5 and fed their cells from 30 um away along M2.
+set ::wge_m5_straps {0.24 0.552 5.4}
+set ::wge_m5_strap_clearance 0.2
+
+proc under_strap {layer track} {
+  if {$layer != "M5"} {
+    return 0
+  }
+  lassign $::wge_m5_straps low high pitch
+  set phase [expr {fmod($track, $pitch)}]
+  set clearance $::wge_m5_strap_clearance
+  return [expr {$phase > $low - $clearance && $phase < $high + $clearance}]
+}
+
 # Spreads pins evenly over [from, to] along one edge, on tracks of the layer
 proc place_pin_row {pins edge layer from to length} {
   set width  [[[ord::get_db_tech] findLayer $layer] getWidth]
@@ -350,7 +367,7 @@ proc place_pin_row {pins edge layer from to length} {
   set width  [expr {$width / double($dbu)}]
   set tracks {}
   foreach t [track_list $layer] {
-    if {$t >= $from && $t <= $to} {
+    if {$t >= $from && $t <= $to && ![under_strap $layer $t]} {
       lappend tracks $t
     }
   }

@@ -17,11 +17,13 @@ export POST_GLOBAL_ROUTE_TCL = $(WGE_ROOT)/flow/common/grt_summary.tcl
 # floorplan keeps the platform's. The gcells that straddle a lane's south
 # edge have no horizontal capacity, as the lane's obstruction covers them,
 # and a net between two neighbouring lane pins (a lane's scan chains in
-# series) takes one track there, which the router counts as overflow. The
-# detailed router joins such pins below the lane edge, so global routing
-# goes on with that overflow reported, after ten extra rounds, not thirty.
+# series) takes one track there, which the router counts as overflow
+# until it finds a way round. The first route may go on with overflow, but
+# the incremental routes after repair stop on any (GRT-0116): top-route-5's
+# first attempt kept 13 after ten extra rounds, and a route of its
+# clock-tree database cleared them in fifteen.
 export PRE_GLOBAL_ROUTE_TCL = $(WGE_FLOW)/fastroute.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -13,8 +13,8 @@ WGE_RESULTS  := $(WGE_WORK)/results/asap7/wge/base
 WGE_REPORTS  := $(WGE_WORK)/reports/asap7/wge/base
 WGE_LOGS     := $(WGE_WORK)/logs/asap7/wge/base
 
-# Threads of every top stage
-WGE_CORES    ?= 12
+# Threads of every top stage: results repeat exactly only at one count
+WGE_CORES    ?= 8
 
 WGE_SDC      ?= $(ROOT)/sdc/wge_flow.sdc
 WGE_FUNC_SDC ?= $(ROOT)/sdc/wge_func.sdc
@@ -161,12 +161,12 @@ $(WGE_WORK)/final_pre_eco.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summa
 	cp $(WGE_RESULTS)/6_final.sdc $(WGE_WORK)/final_pre_eco.sdc
 	cp $(WGE_RESULTS)/6_final.odb $@
 
-# The ECO repairs hold on extracted parasitics, where 5 ps covers the
-# difference between the flow's and sign-off's timing of the same SPEF.
-# Its signal repair is off until its detailed routing gets past DRT-1231
-# (eco.tcl); the supply fix runs either way.
+# The ECO repairs setup and hold on extracted parasitics, where 5 ps
+# covers the difference between the flow's and sign-off's timing of the
+# same SPEF. WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed.
+WGE_ECO_SETUP_MARGIN  ?= 5
 WGE_ECO_HOLD_MARGIN   ?= 5
-WGE_ECO_SIGNAL_REPAIR ?= 0
+WGE_ECO_SIGNAL_REPAIR ?= 1
 
 $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(WGE_FLOW_DIR)/eco.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
                       $(COMMON_FLOW)/timing_summary.tcl
@@ -175,7 +175,8 @@ $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(WGE_FLOW_DIR)/eco.tcl $(W
 	cp $(WGE_WORK)/final_pre_eco.sdc $(WGE_RESULTS)/6_eco_in.sdc
 	$(call wge_script,$(WGE_FLOW_DIR)/eco.tcl,6_eco,ECO_INPUT_ODB=6_eco_in.odb ECO_INPUT_SDC=6_eco_in.sdc \
 	  ECO_INPUT_SPEF=$(WGE_WORK)/final_pre_eco.spef ECO_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
-	  ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR))
+	  ECO_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) \
+	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR))
 	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
 	cat $(WGE_WORK)/eco_summary.txt
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
