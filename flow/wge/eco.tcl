@@ -226,20 +226,42 @@ proc unroute_nets {nets} {
   return $count
 }
 
-set rows [dict create]
+# Cells by row, for their neighbours
+set ::rows [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isCoreAutoPlaceable] } {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbour_reach [expr {round(1.0 * $dbu)}]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Cells within reach (um) of a cell, in its own row and the rows above and
+# below
+proc neighbours {inst reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] - round($reach * $dbu)}]
+  set x1  [expr {[$box xMax] + round($reach * $dbu)}]
+  set found {}
+  foreach y [list [expr {[$box yMin] - $::row_height}] [$box yMin] [expr {[$box yMin] + $::row_height}]] {
+    if { ![dict exists $::rows $y] } {
+      continue
+    }
+    foreach entry [dict get $::rows $y] {
+      lassign $entry left right other
+      if { $right >= $x0 && $left <= $x1 && $other != $inst } {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
 
 set changed_nets [dict create]
 set added 0
 set resized 0
-set neighbours 0
+set neighbour_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -254,31 +276,21 @@ foreach inst [$block getInsts] {
   foreach net [cell_nets $inst] {
     dict set changed_nets [$net getName] $net
   }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $neighbour_reach}]
-  set x1 [expr {[$box xMax] + $neighbour_reach}]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if { ![dict exists $rows $y] } {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry left right other
-      if { $right >= $x0 && $left <= $x1 && $other != $inst } {
-        incr neighbours
-        foreach net [cell_nets $other 1] {
-          dict set changed_nets [$net getName] $net
-        }
-      }
+  foreach other [neighbours $inst 1.0] {
+    incr neighbour_count
+    foreach net [cell_nets $other 1] {
+      dict set changed_nets [$net getName] $net
     }
   }
 }
 set unrouted [unroute_nets [dict values $changed_nets]]
-utl::info FLW 991 "wge eco: $added cells added, $resized resized, $neighbours neighbours, $unrouted nets routed again"
+utl::info FLW 991 "wge eco: $added cells added, $resized resized, $neighbour_count neighbours, $unrouted nets routed again"
 global_route -end_incremental
 
 # Should the router still stop on a pin without access point (DRT-1231),
-# that pin's net and its cell's other nets lose their wires too, and the
-# routing starts again, up to three times.
+# the named pin's cell and the cells within 2 um of it lose their wires and
+# routing starts again; should it stop a second time, every signal net
+# loses its wires, the guides stay, and routing starts once more.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
 proc route_eco {route_args} {
   set block [ord::get_db_block]
@@ -294,18 +306,29 @@ proc route_eco {route_args} {
       error $message
     }
     set nets {}
-    foreach {line pin} $pins {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if { $attempt == 1 } {
+      foreach {line pin} $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if { $inst == "NULL" } {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if { $inst == "NULL" } {
+          error "wge eco: DRT-1231 names $pin, which is not in the database"
+        }
+        lappend nets {*}[cell_nets $inst]
+        foreach other [neighbours $inst 2.0] {
+          lappend nets {*}[cell_nets $other 1]
+        }
       }
-      if { $inst == "NULL" } {
-        error "wge eco: DRT-1231 names $pin, which is not in the database"
+    } else {
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} } {
+          lappend nets $net
+        }
       }
-      lappend nets {*}[cell_nets $inst]
     }
-    utl::warn FLW 994 "wge eco: routing attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [unroute_nets $nets] of their nets lose their wires"
+    utl::warn FLW 994 "wge eco: routing attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [unroute_nets $nets] nets lose their wires"
   }
 }
 route_eco $route_args
