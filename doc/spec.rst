@@ -556,7 +556,8 @@ since the south pins are reached through it.
 ---------
 
 The top's pins lie on the edges below. Pins are 0.5 um long and of minimum
-width, centred on a track of their layer.
+width, centred on a track of their layer. Pins on M5 skip the tracks within
+0.2 um of an M5 supply strap (section 5.5).
 
 =======================  ===============================  =======  ==================================
 Pins                     Edge                             Layer    Stretch in the placed database
@@ -565,7 +566,7 @@ Pins                     Edge                             Layer    Stretch in th
 ``clk``, ``rst_n``       notch's right edge, at the       M4       y 112.3 and 121.0 um
                          inner corner
 ``drn_*``                notch's top edge, y = 126.360    M5       x 96.2 to 170.5 um
-``rp_*``, ``thr_req``    top edge, y = 252.720, at the    M5       x 292.2 to 325.8 um
+``rp_*``, ``thr_req``    top edge, y = 252.720, at the    M5       x 292.5 to 325.8 um
                          register channel
 ``scan_*``,              left edge, x = 0, where the      M4       y 127.9 to 144.3 um
 ``test_mode``            spine meets it

@@ -283,6 +283,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# ECO_FULL_REROUTE = 1: every signal net loses its wires (the guides stay),
+# as after a second DRT-1231 below, without the two routing attempts first
+if { [info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
 set unrouted [unroute_nets [dict values $changed_nets]]
 utl::info FLW 991 "wge eco: $added cells added, $resized resized, $neighbour_count neighbours, $unrouted nets routed again"
 global_route -end_incremental

@@ -163,10 +163,12 @@ $(WGE_WORK)/final_pre_eco.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summa
 
 # The ECO repairs setup and hold on extracted parasitics, where 5 ps
 # covers the difference between the flow's and sign-off's timing of the
-# same SPEF. WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed.
+# same SPEF. WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed;
+# WGE_ECO_FULL_REROUTE = 1 routes every signal net again from its guides.
 WGE_ECO_SETUP_MARGIN  ?= 5
 WGE_ECO_HOLD_MARGIN   ?= 5
 WGE_ECO_SIGNAL_REPAIR ?= 1
+WGE_ECO_FULL_REROUTE  ?= 0
 
 $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(WGE_FLOW_DIR)/eco.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
                       $(COMMON_FLOW)/timing_summary.tcl
@@ -176,7 +178,7 @@ $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(WGE_FLOW_DIR)/eco.tcl $(W
 	$(call wge_script,$(WGE_FLOW_DIR)/eco.tcl,6_eco,ECO_INPUT_ODB=6_eco_in.odb ECO_INPUT_SDC=6_eco_in.sdc \
 	  ECO_INPUT_SPEF=$(WGE_WORK)/final_pre_eco.spef ECO_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) \
-	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR))
+	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR) ECO_FULL_REROUTE=$(WGE_ECO_FULL_REROUTE))
 	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
 	cat $(WGE_WORK)/eco_summary.txt
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
