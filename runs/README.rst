@@ -129,6 +129,16 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 (deck on sampled windows)
      - 109,073
      - SIGNOFF FAIL with slack, electrical (3 slew pins) and record open; drop 2.84/2.94%; see wge_third_route.rst
+   * - top-route-5
+     - wge
+     - final report; ECO routing not finished
+     - -12.9
+     - -18.9
+     - -3.3 (1 endpoint; shift FF -7.0)
+     - 0
+     - 0 router markers before the ECO
+     - 109,073
+     - M5 pins clear of the straps; drop 1.36/1.61% (--only ir,slack,electrical,clocks before the ECO); ECO router stopped twice with DRT-1231; see wge_fourth_route.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -144,9 +154,14 @@ less the 172.638 x 126.360 um notch.
 * ``wge_third_route.rst``: the bump-fed power mesh, the scan stitch past
   synchronisers, the repair margins, the ECO stage and the sign-off run of
   top-route-4.
+* ``wge_fourth_route.rst``: the rows under the drain port, the global
+  route's extra rounds, the ECO's setup repair and routing restarts, and
+  the partial sign-off of top-route-5 before its ECO.
 * ``wge_lane_first_route.rst``: the lane's clock tree, register-file
   clocks, hold margin, routing and sign-off over its three layouts.
 * ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
   paths at SS and FF, and the sign-off summary and items.
 * ``wge/``: the top's clock-tree, global-route, final and ECO summaries,
   its sign-off summary and recheck, and the flat-timing lines (top-route-4).
+* ``wge_route5/``: the same for top-route-5 up to the final report, the
+  partial sign-off before its ECO and the ECO's log lines.
