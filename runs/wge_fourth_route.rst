@@ -119,7 +119,8 @@ the root buffer of the lanes' clock at the notch's inner corner
 (``u_lane0_clock_buffer_1``, 1.61%). At lane 7's supply pins VSS drops
 1.49%. Added to the lane's own worst drops (1.44% VDD, 1.42% VSS), the
 worst points stack to 2.80% and 3.03%. ``scripts/ir_shares.py`` adds them
-that way and holds the top to its 1.2% share, so it still fails.
+that way and holds the top to its 1.2% share, so it still fails
+(``runs/wge_route5/ir_shares.txt``, run on the partial sign-off's report).
 
 6. Open
 =======
