@@ -36,7 +36,7 @@ The status of each level and area of work is given in the table below.
 | Top ECO | **open**: repairs found (26 slew buffers, 8 setup and 5 hold fixes), routing not finished: DRT-1231 twice, then a full reroute from the guides | top-route-5, `runs/wge_fourth_route.rst` |
 | Function | closed at both levels: bench, coverage, mutants | top 99.8% lines, 99.2% branches; lane 99.7% lines, 98.7% branches |
 | Flat timing across levels | open: func hold -0.9 ps at SS and -1.2 ps at FF (one endpoint each, as in the hierarchical run), func setup +8.8 ps at SS; shift passes (hold +33.4 ps SS, +12.9 ps FF); not run on top-route-5 | `make flat-sta` on top-route-4, `runs/wge/flat_sta.txt` |
-| Static IR drop | signoff's ir check passes at both levels; the project's share check fails: top 1.36% (VDD) and 1.61% (VSS) against a 1.2% share, the VSS figure at the lanes' clock root buffer at the notch's inner corner; worst points stacked with the lane's: 2.80% and 3.03% | top-route-5 before its ECO; lane 1.44% and 1.42% |
+| Static IR drop | signoff's ir check passes at both levels; the project's share check fails: top 1.36% (VDD) and 1.61% (VSS) against a 1.2% share, the VSS figure at the two clock buffers beside the `clk` pin, whose M4 pin displaces the rail's via stack; worst points stacked with the lane's: 2.80% and 3.03% | top-route-5 before its ECO; lane 1.44% and 1.42% |
 | Sensor rail | closed: 0.04% (VDD_SNS) and 0.49% (VSS_SNS); LVS passes | top-route-4 (drop also top-route-5) |
 | Top clock skew | clocks check passes; clk registers at 454 to 563 ps at SS (top-route-5 final report); 94.8 ps across both levels (top-route-4) | top-route-5, flat timing of top-route-4 |
 | Scan | chains stitched at both levels, no chain through a synchroniser's first stage (crossings passes); lane flush passes; top flush passes on the routed netlist of top-route-4 (25 min, outside CI) | `scripts/scan_flush.sh`, top-route-4 |
