@@ -126,17 +126,17 @@ that way and holds the top to its 1.2% share, so it still fails
 =======
 
 * The ECO of top-route-5: its full reroute, the final report and GDS, and
-  a full sign-off run. The restart costs 30 minutes or more a stop, and the router
-  stopped at a different untouched pin each time; the full reroute takes
-  about as long as the flow's own detailed routing.
+  a full sign-off run. The restart costs 30 minutes or more a stop, and
+  the router stopped at a different untouched pin each time. The full
+  reroute takes about as long as the flow's own detailed routing.
 * Static drop: the worst VSS point (1.61%) is the pair of BUFx12 clock
   buffers at the ``clk`` pin (``clk_entry_buffer`` and
   ``u_lane0_clock_buffer_1``, x 172.9 um, y 112.05 to 112.59 um). The pin
   lies on M4 at y 112.272 to 112.296 um, just under the VSS rail at
-  y 112.32 um, and the rail's via stack to the M5 strap at x 173.1 um is
-  missing there, so the two buffers draw VSS along M2 from the next stack
-  5.4 um away (read in the database: the stack stands at x 178.5 um and is absent at x 173.1 um; no fix tried yet). The pins on M4 need
-  the same keep-out from the rails' via stacks as the M5 pins from the
-  straps, so that the worst points stack under 3% and the top meets its
-  1.2% share.
+  y 112.32 um. The database has that rail's via stack up to M5 at
+  x 178.5 um but none at the strap at x 173.1 um, so the two buffers draw
+  VSS along M2 from 5.4 um away. No fix has been tried yet. Pins on M4
+  need a keep-out from the rails' via stacks like that of the M5 pins from
+  the straps, so that the worst points stack under 3% and the top meets
+  its 1.2% share.
 * Flat timing and the top scan flush were not run on top-route-5.
