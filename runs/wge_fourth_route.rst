@@ -94,8 +94,9 @@ does not exist yet. A later run can start the stage with
 top-route-4 the first version of the stage had stopped the same way twice,
 at ``u_drain.g_lane[1].u_fifo.words[418]/D`` both times.
 
-The restart was tested with a stub router that stops with DRT-1231
-(``build/ecoharness``): it unrouted 32 nets after the first stop, every
+The restart was tested in a scratch session (not kept) with a stub
+router that stops with DRT-1231, on the routed database of top-route-4: it
+unrouted 32 nets after the first stop, every
 signal net after the second, and gave up after the third.
 
 5. Sign-off of top-route-5
