@@ -87,10 +87,14 @@ ECO. The third attempt unroutes every signal net (29,106) and routes them
 again from the guides, the clock nets kept. It got through its second pass
 without a stop, with 12,792, 4,191 and 3,756 markers after passes 0, 1 and
 2 (the flow's own routing of this run had 8,555 after pass 0 and 35 after
-pass 3). It was in its third pass, 75 minutes in, when these files were
-written, and the session ends before it can finish, so the ECO's database
-does not exist yet. A later run can start the stage with
-``WGE_ECO_FULL_REROUTE=1`` and skip the two stopped attempts. On the routed database of
+pass 3). It did not converge: passes 3 to 13 left 2,293 to 2,253 markers,
+where the flow's own routing had reached 35 after pass 3. It was still
+running, 90 minutes in, when these files were written, and the session
+ends before it can finish, so the ECO's database does not exist. The
+stalled count suggests that the guides, made by the incremental global
+route around the routed top, do not serve a reroute of every net; a
+global route of all nets ahead of the full reroute is the next thing to
+try. On the routed database of
 top-route-4 the first version of the stage had stopped the same way twice,
 at ``u_drain.g_lane[1].u_fifo.words[418]/D`` both times.
 

@@ -21,7 +21,8 @@ ECO stage, which repairs setup, hold and slew on the routed database, had
 not finished routing when these files were written: the router stopped
 twice with DRT-1231 at pins the ECO had not touched, and its third
 attempt, which routes every signal net again, passed the point of both
-stops but had not finished when these files were written. `signoff/pending` lists the open items with
+stops but stalled at about 2,250 router markers and had not finished when
+these files were written. `signoff/pending` lists the open items with
 the figures of top-route-5 before its ECO. Lane figures come from the
 lane's runs of commit 00b32aa; top-route-4 figures from the flow of commit
 f47104d and the ECO stage of commit 4cca584; top-route-5 figures from the
