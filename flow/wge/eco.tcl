@@ -296,6 +296,23 @@ set unrouted [unroute_nets [dict values $changed_nets]]
 utl::info FLW 991 "wge eco: $added cells added, $resized resized, $neighbour_count neighbours, $unrouted nets routed again"
 global_route -end_incremental
 
+# The clock nets keep their wires but lose their non-default rules (the
+# tree's CTS_NDR_*, with wider spacing). The route stage ended with no
+# marker, yet read back from the database the clock wires' access vias at
+# gating cells and buffers broke that spacing against the M1 and M2 rails:
+# on top-route-5 the first pass of the ECO's routing left about 1,100
+# spacing markers on 449 clock nets, which no later pass cleared, since the
+# router does not route a net it was not given, and its rip-ups around
+# such kept nets ended in DRT-1231.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 989 "wge eco: $ndr_nets nets lose their non-default routing rule"
+
 # Should the router still stop on a pin without access point (DRT-1231),
 # the named pin's cell and the cells within 2 um of it lose their wires and
 # routing starts again; should it stop a second time, every signal net
