@@ -18,6 +18,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_COMMON_DIR)/timing_summary.tcl
 load_design $::env(ECO_INPUT_ODB) $::env(ECO_INPUT_SDC)
 set block [ord::get_db_block]
+# The flow's own scripts each bar these cells; without it the first ECO of
+# top-route-5 buffered 26 slew pins with HB1xp67, which left a 100 um net
+# at a 0.41 ns slew.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
