@@ -367,7 +367,10 @@ M9              columns of five 1.92 um straps 5 um apart, centred under each
 A lane's current leaves its M6 pins into the M7 straps above them and
 reaches M8 within 2.7 um. Signal pins on M5 keep 0.2 um clear of the M5
 straps, because the grid generator cuts a strap short where it meets a pin,
-and the rows under the pin would then have no via up to M5.
+and the rows under the pin would then have no via up to M5. Signal pins on
+M4 whose 0.5 um length comes within 0.2 um of an M5 strap keep 0.06 um
+clear of the rails' y: the grid generator leaves out a rail's M2-M5 via
+stack whose M4 pad would come within spacing of a pin.
 
 The sensor rail has its own geometry. Each sensor pad carries four 1.6 um M9
 and M8 straps under its square, like a core pad, and two 0.544 um M7 straps
@@ -557,7 +560,8 @@ since the south pins are reached through it.
 
 The top's pins lie on the edges below. Pins are 0.5 um long and of minimum
 width, centred on a track of their layer. Pins on M5 skip the tracks within
-0.2 um of an M5 supply strap (section 5.5).
+0.2 um of an M5 supply strap; pins on M4 that reach within 0.2 um of an M5
+strap skip the tracks within 0.06 um of a rail (section 5.5).
 
 =======================  ===============================  =======  ==================================
 Pins                     Edge                             Layer    Stretch in the placed database

@@ -350,14 +350,46 @@ proc bus_bits {pattern} {
 set ::wge_m5_straps {0.24 0.552 5.4}
 set ::wge_m5_strap_clearance 0.2
 
-proc under_strap {layer track} {
-  if {$layer != "M5"} {
-    return 0
-  }
+# Pins on M4 whose length reaches an M5 strap keep clear of the rails'
+# via stacks there (pdn.tcl: M2 followpins every 0.27 um, joined to each M5
+# strap by an M2-M5 stack whose M4 pad is 0.024 um high). pdngen leaves out
+# a stack whose M4 pad would come within spacing of a pin: on top-route-5
+# the clock pin, 0.012 um below the VSS rail at y 112.32 um, took away the
+# stack at the strap x 173.1 um beside the clock entry buffer, the worst
+# point of the VSS drop. Such pins skip the tracks within 0.06 um of a rail.
+set ::wge_rail_pitch 0.27
+set ::wge_rail_clearance 0.06
+
+# 1 when a pin on the track, spanning 'span' (from, to) across it, would
+# cut a strap (M5) or a rail's via stack (M4)
+proc under_strap {layer track span} {
   lassign $::wge_m5_straps low high pitch
-  set phase [expr {fmod($track, $pitch)}]
   set clearance $::wge_m5_strap_clearance
-  return [expr {$phase > $low - $clearance && $phase < $high + $clearance}]
+  switch $layer {
+    M5 {
+      set phase [expr {fmod($track, $pitch)}]
+      return [expr {$phase > $low - $clearance && $phase < $high + $clearance}]
+    }
+    M4 {
+      lassign $span from to
+      set first [expr {int(floor(($from - $high - $clearance) / $pitch))}]
+      set last  [expr {int(floor(($to - $low + $clearance) / $pitch))}]
+      set reaches 0
+      for {set k $first} {$k <= $last} {incr k} {
+        set band_low  [expr {$k * $pitch + $low - $clearance}]
+        set band_high [expr {$k * $pitch + $high + $clearance}]
+        if {$to > $band_low && $from < $band_high} {
+          set reaches 1
+        }
+      }
+      if {!$reaches} {
+        return 0
+      }
+      set rail [expr {round($track / $::wge_rail_pitch) * $::wge_rail_pitch}]
+      return [expr {abs($track - $rail) < $::wge_rail_clearance}]
+    }
+  }
+  return 0
 }
 
 # Spreads pins evenly over [from, to] along one edge, on tracks of the layer
@@ -365,9 +397,16 @@ proc place_pin_row {pins edge layer from to length} {
   set width  [[[ord::get_db_tech] findLayer $layer] getWidth]
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
   set width  [expr {$width / double($dbu)}]
+  lassign $edge side position
+  switch $side {
+    right  { set span [list $position [expr {$position + $length}]] }
+    left   { set span [list $position [expr {$position + $length}]] }
+    bottom { set span [list $position [expr {$position + $length}]] }
+    top    { set span [list [expr {$position - $length}] $position] }
+  }
   set tracks {}
   foreach t [track_list $layer] {
-    if {$t >= $from && $t <= $to && ![under_strap $layer $t]} {
+    if {$t >= $from && $t <= $to && ![under_strap $layer $t $span]} {
       lappend tracks $t
     }
   }
@@ -376,7 +415,6 @@ proc place_pin_row {pins edge layer from to length} {
   if {$step < 2} {
     utl::error FLW 945 "wge floorplan: $count pins do not fit between $from and $to on $layer"
   }
-  lassign $edge side position
   set index 0
   foreach pin $pins {
     set track [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
