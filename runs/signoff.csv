@@ -1,4 +1,24 @@
 name,figure,value
+wge,bench_cycles_per_token,80.86
+wge,bench_drain_cycles,1024
+wge,bench_products_per_cycle,4
+wge,bench_ready_after_reset_cycles,138
+wge,bench_sustained_cycles_per_token,96.86
+wge,cell_area_um2,4800.92
+wge,core_area_um2,130887
+wge,die_area_um2,130887
+wge,excepted_endpoints,339
+wge,exceptions,19
+wge,hold_slack_ns,0.003728
+wge,max_delays_ns,1.0666
+wge,multicycles,30
+wge,period_ns,1.0666
+wge,power_mw,419.73
+wge,setup_slack_ns,0.01343
+wge,synth_cells,18733
+wge,timed_endpoints,29412
+wge,token_cycles_at_4_products,80.86
+wge,wire_length_um,358035
 wge_lane,bench_cycles_per_token,74.69
 wge_lane,bench_drain_cycles,1024
 wge_lane,bench_products_per_cycle,4
