@@ -456,6 +456,19 @@ def case_hazards():
     case.add(wm.Batch(32, 32, 0xFF, tokens), from_idle=True)
     case.add(wm.Batch(32, 32, 0xFF, [token_from_sets([0], {lane: [0] for lane in range(8)},
                                                      gradient={lane: [power(-lane)] for lane in range(8)}, activation=[ONE])]))
+
+    # Loader-bound tokens: behind a long token, short tokens and tokens with
+    # no activation follow each other as fast as the loader hands them over.
+    # The 31 tokens and the end word take 32 token slots, so each copy of the
+    # batch meets the three slots at another phase; the slots are alike, so
+    # all copies must take the same time.
+    turn_rng = random.Random(2)
+    tokens = [lane_token(turn_rng, 1.0, 0.5)]
+    for _ in range(15):
+        tokens.append(lane_token(turn_rng, 0.0, turn_rng.choice((0.03, 0.06))))
+        tokens.append(lane_token(turn_rng, 0.05, 0.03))
+    copies = [case.add(wm.Batch(32, 32, 0x01, tokens), from_idle=True, start_gap=20) for _ in range(3)]
+    case.pairs += [(copies[0], copies[1]), (copies[1], copies[2])]
     return case, []
 
 
@@ -659,6 +672,33 @@ def lane_cases():
     apart = hazards.add(wm.Batch(2, 16, 0x01, [token_from_sets([4, 6], gradient, gradient=values, activation=[power(1), power(-1)])]),
                         from_idle=True, start_gap=20)
     hazards.pairs.append((pair, apart))
+    # A one-row token turns into the next in two cycles, so the next token's
+    # second group meets the last group of the token before in A1. Each pair
+    # below aims one entry of that group (slot 3 at window entry 0, slot 2 on an
+    # odd column at entry 2) at an entry of the later group; the dense token in
+    # front lets the loader hold both short tokens before they run.
+    turn_rng = random.Random(3012)
+    turns = []
+    for first, second in (([1, 3, 5, 7], [0, 2, 4, 6, 7]), ([0, 2, 5, 6], [1, 3, 5]), ([9, 11, 13, 15], [8, 10, 12, 14, 15]),
+                          ([8, 10, 13, 14], [9, 11, 13])):
+        row = turn_rng.randint(0, 31)
+        turns.append(lane_token(turn_rng, 1.0, 1.0))
+        for columns in (first, second):
+            activation = [power(turn_rng.randint(-1, 1), fraction=turn_rng.getrandbits(7)) for _ in columns]
+            value = {0: [power(turn_rng.randint(-2, 2), fraction=turn_rng.getrandbits(7))]}
+            turns.append(token_from_sets(columns, {0: [row]}, activation=activation, gradient=value))
+    hazards.add(wm.Batch(32, 32, 0x01, turns), from_idle=True)
+    # Four groups of one row: the fourth starts at window offset 1 in the
+    # directed token, so its last candidate is entry 4 while the row's first
+    # full group is in A1; the reference's fourth group sits at offset 0. No
+    # entry repeats, so neither may stall.
+    directed = hazards.add(wm.Batch(2, 32, 0x01, [token_from_sets([0, 2, 4, 6, 8, 16, 18, 20, 22, 24, 26, 28, 30], gradient,
+                                                                  gradient=values, activation=[power(k - 6) for k in range(13)])]),
+                           from_idle=True, start_gap=20)
+    reference = hazards.add(wm.Batch(2, 32, 0x01, [token_from_sets(list(range(0, 26, 2)), gradient, gradient=values,
+                                                                   activation=[power(k - 6) for k in range(13)])]),
+                            from_idle=True, start_gap=20)
+    hazards.pairs.append((directed, reference))
     tokens = [lane_token(rng, 0.5, 0.5) for _ in range(3)]
     tokens.append(single_product(0, 0, 0, power(1, 1), power(2)))
     hazards.add(wm.Batch(32, 32, 0x01, tokens), from_idle=True)
@@ -678,6 +718,17 @@ def lane_cases():
     numerics.add(wm.Batch(32, 32, 0x01, tokens))
     mixes = [{"inf": 0.03, "nan": 0.02, "huge": 0.2, "tiny": 0.2, "cancel": 0.3}, {"huge": 0.5, "cancel": 0.3}, {"tiny": 0.5, "cancel": 0.4}]
     numerics.add(wm.Batch(32, 32, 0x01, [special_token(rng, 0.3, mixes[t % 3]) for t in range(16)]))
+    # Products that flush to zero, added in every slot to sums just above
+    # 2^-126: the adder takes a zero exponent field as zero whatever the
+    # fraction, so only a flushed product with a stray fraction bit moves such
+    # a sum. The single-product tokens above reach slot 0 alone.
+    columns = [0, 2, 4, 6, 9, 11, 13, 15]
+    rows = {0: [3, 9, 17, 30]}
+    tiny = [wm.Token([power(-63, fraction=j) if j in columns else 0 for j in range(32)],
+                     [[power(-63 + (i % 4), fraction=i) if i in rows[0] else 0 for i in range(32)]] + [[0] * 32 for _ in range(7)])]
+    flushed = token_from_sets(columns, rows, activation=[power(-100, fraction=k) for k in range(len(columns))],
+                              gradient={0: [power(-90 + k, sign=k % 2) for k in range(len(rows[0]))]})
+    numerics.add(wm.Batch(32, 32, 0x01, tiny + [flushed, flushed]))
     cases.append(numerics)
 
     rng = random.Random(3004)

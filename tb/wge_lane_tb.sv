@@ -492,8 +492,8 @@ module wge_lane_tb;
       $display("latency from end word to first drain word: batch %0d %0d cycles, batch %0d %0d cycles", first, latency[0],
                second, latency[1]);
       if (latency[0] != latency[1]) begin
-        fail($sformatf("batch %0d takes %0d cycles, its reference batch %0d takes %0d: the issue groups differ", first,
-                       latency[0], second, latency[1]));
+        fail($sformatf("batch %0d takes %0d cycles, its reference batch %0d takes %0d: %s", first, latency[0], second,
+                       latency[1], "the issue groups or token hand-overs differ"));
       end
     end
   endtask

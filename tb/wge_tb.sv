@@ -730,8 +730,8 @@ module wge_tb;
       $display("cycles from opd_last to the first drain beat: batch %0d %0d, batch %0d %0d", first, latency[0], second,
                latency[1]);
       if (latency[0] != latency[1]) begin
-        fail($sformatf("batch %0d takes %0d cycles and its reference batch %0d %0d: the issue groups differ", first,
-                       latency[0], second, latency[1]));
+        fail($sformatf("batch %0d takes %0d cycles and its reference batch %0d %0d: %s", first, latency[0], second,
+                       latency[1], "the issue groups or token hand-overs differ"));
       end
     end
   endtask
