@@ -38,21 +38,25 @@ views, the targets that write them and their state are listed below.
    * - lane GDS
      - ``make lane-final``
      - ``build/wge_lane/final.gds``
-     - flow in progress
+     - built, signed off
    * - lane netlist and parasitics
      - ``make lane-final``
      - ``build/wge_lane/final.v``, ``build/wge_lane/final.spef``
-     - flow in progress
+     - built
    * - lane LEF and Liberty
      - ``make lane-abstract``
      - ``build/wge_lane/abstract/wge_lane.lef``,
        ``wge_lane_slow.lib``, ``wge_lane_typical.lib``,
        ``wge_lane_fast.lib``
-     - written from the final lane database, flow in progress
-   * - engine GDS, LEF, Liberty, netlist and SPEF
+     - written from the final lane database, one corner a session
+   * - engine GDS, netlist and SPEF
+     - ``make top``, ``make handoff``
+     - ``build/wge/final.gds``, ``build/wge/final.odb``; ``build/handoff/wge/``
+     - built, signed off
+   * - engine LEF and Liberty
      - none yet
-     - sign-off reads ``build/wge/final.odb`` and ``build/wge/final.gds``
-     - not built, since the top flow ends at placement
+     - none
+     - not written
    * - placed engine and picture
      - ``make top``
      - ``build/wge/placed.odb``, ``doc/images/wge_placed.png``
@@ -80,7 +84,7 @@ views, the targets that write them and their state are listed below.
      - ``signoff run``
      - ``build/signoff/LEVEL/layout/final.v``,
        ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``
-     - not run yet
+     - written by each full sign-off run
 
 The sensor macro comes without layout. Its GDS is the analog team's. The
 register files are the kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64``,
@@ -194,28 +198,15 @@ ports have no clock and are bounded to one core period.
 9. Open items
 =============
 
-The block is not signed off. The items below are open.
+Both levels pass their full sign-off runs (the lane on lane-route-3, the
+engine on top-route-6). The items below are open.
 
-* The top flow ends at placement. The top's clock tree, routing, final
-  database and GDS are not built, and no ``make`` target writes the engine's
-  LEF, Liberty, netlist or SPEF yet.
-* Sign-off has run only its ``lock``, ``design``, ``bench``, ``coverage``
-  and ``mutants`` groups, which pass at both levels. Timing, equivalence,
-  gate-level simulation, crossings, the power grid and drop, DRC and LVS
-  have not been run. The mutation runs leave some faults alive, among them
-  faults of the lane's hazard compare.
-* The lane's routing is in progress. After global routing its worst setup
-  slack at the slow corner is -3.3 ps on one endpoint.
-* A flat timing trial on the placed netlists, with ideal clocks and no
-  parasitics, misses hold at the fast corner by 16.4 ps in ``func`` and
-  16.1 ps in ``shift``. Flat timing with extracted parasitics has not been
-  run.
-* Static drop is known only as an estimate for the placed lane (0.8% on
-  ``VDD`` and 0.9% on ``VSS``). The top's drop and the sensor rail's drop are
-  not measured, and the top's sign-off configuration does not yet read the
-  pad feed points that ``make top-bumps`` writes.
-* The top has 19,734 logic cells against a plan of 14,000, below the
-  sign-off ceiling of 28,000.
+* No ``make`` target writes the engine's LEF and Liberty views.
+* The engine's own static drop (1.36% on ``VDD``, 1.49% on ``VSS``) is
+  above its 1.2% share of the core budget. With the lane's drop added, the
+  worst points stay under the 3% limit (2.80% and 2.92%).
+* The mutation runs leave some faults alive, among them faults of the
+  lane's hazard compare (listed in the README).
 * The constraints take the mean clock arrival from a procedure of the
   sign-off installation. A hand-off SDC that holds these arrivals as numbers
   is not written yet.

@@ -566,8 +566,8 @@ strap skip the tracks within 0.06 um of a rail (section 5.5).
 =======================  ===============================  =======  ==================================
 Pins                     Edge                             Layer    Stretch in the placed database
 =======================  ===============================  =======  ==================================
-``opd_*``                notch's right edge, x = 172.638  M4       y 2.2 to 106.7 um
-``clk``, ``rst_n``       notch's right edge, at the       M4       y 112.3 and 121.0 um
+``opd_*``                notch's right edge, x = 172.638  M4       y 2.2 to 106.8 um
+``clk``, ``rst_n``       notch's right edge, at the       M4       y 112.4 and 121.1 um
                          inner corner
 ``drn_*``                notch's top edge, y = 126.360    M5       x 96.2 to 170.5 um
 ``rp_*``, ``thr_req``    top edge, y = 252.720, at the    M5       x 292.5 to 325.8 um

@@ -131,14 +131,24 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - SIGNOFF FAIL with slack, electrical (3 slew pins) and record open; drop 2.84/2.94%; see wge_third_route.rst
    * - top-route-5
      - wge
-     - final report; ECO routing not finished
-     - -12.9
-     - -18.9
-     - -3.3 (1 endpoint; shift FF -7.0)
+     - GDS, ECO, sign-off
+     - +12.6
      - 0
-     - 0 router markers before the ECO
+     - +1.2 (FF)
+     - 0
+     - 0
      - 109,073
-     - M5 pins clear of the straps; drop 1.36/1.61% (--only ir,slack,electrical,clocks before the ECO); ECO router stopped twice with DRT-1231; see wge_fourth_route.rst
+     - M5 pins clear of the straps; before the ECO setup -12.9 ps and three routing attempts that stopped; with the ECO of d9fd5a1 SIGNOFF PASS, drop 1.36/1.61%; see wge_fourth_route.rst and wge_fifth_route.rst
+   * - top-route-6
+     - wge
+     - GDS, ECO, sign-off
+     - +13.4
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 109,073
+     - M4 pins clear of the rails' via stacks; SIGNOFF PASS (recorded), drop 1.36/1.49%, stacked 2.80/2.92%; see wge_fifth_route.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -157,11 +167,18 @@ less the 172.638 x 126.360 um notch.
 * ``wge_fourth_route.rst``: the rows under the drain port, the global
   route's extra rounds, the ECO's setup repair and routing restarts, and
   the partial sign-off of top-route-5 before its ECO.
+* ``wge_fifth_route.rst``: the ECO's routing (clock nets' non-default
+  rules) and dont-use cells, the sign-off of top-route-5 after its ECO, and
+  top-route-6 with the clock pin off the rail's via stack.
 * ``wge_lane_first_route.rst``: the lane's clock tree, register-file
   clocks, hold margin, routing and sign-off over its three layouts.
 * ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
   paths at SS and FF, and the sign-off summary and items.
 * ``wge/``: the top's clock-tree, global-route, final and ECO summaries,
   its sign-off summary and recheck, and the flat-timing lines (top-route-4).
-* ``wge_route5/``: the same for top-route-5 up to the final report, the
-  partial sign-off before its ECO and the ECO's log lines.
+* ``wge_route5/``: the same for top-route-5: flow summaries, the partial
+  sign-off before its ECO, the ECO's summary and log lines, and the
+  sign-off summary and IR shares after it.
+* ``wge_route6/``: the same for top-route-6, with the sign-off items of
+  the slack, electrical, ir and clocks checks, flat timing and the scan
+  flush.

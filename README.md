@@ -7,41 +7,47 @@ around a shared top (`wge`) that holds the compressors, the drain collector,
 the register block and the control of the thermal and supply sensor macro
 (`wge_sensor`). It is built in ASAP7 for a 937.5 MHz core clock.
 
-![Routed engine, top-route-5 before its ECO](doc/images/wge_routed.png)
+![Routed engine, top-route-6](doc/images/wge_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size and
-routed to GDS. The lane is signed off. The top's last full sign-off run is
-that of top-route-4 (SIGNOFF FAIL: hold short by 0.9 ps at SS and 1.2 ps at
-FF at one scan-in endpoint each, three pins 12 ps over the slew limit, and
-the record row). Top-route-5 is routed with the rows under the drain port
-fed from M5, which cut the static drop to 1.36% (VDD) and 1.61% (VSS). Its
-ECO stage, which repairs setup, hold and slew on the routed database, had
-not finished routing when these files were written: the router stopped
-twice with DRT-1231 at pins the ECO had not touched, and its third
-attempt, which routes every signal net again, passed the point of both
-stops but stalled at about 2,250 router markers and had not finished when
-these files were written. `signoff/pending` lists the open items with
-the figures of top-route-5 before its ECO. Lane figures come from the
-lane's runs of commit 00b32aa; top-route-4 figures from the flow of commit
-f47104d and the ECO stage of commit 4cca584; top-route-5 figures from the
-flow of commit 67a7755. `runs/README.rst` names the run of each figure.
+Both levels are built at full size, routed to GDS and **signed off**:
+`signoff run` gives SIGNOFF PASS for the lane (lane-route-3, commit
+00b32aa) and for the top (top-route-6, the flow and ECO stage of commit
+e0fb1bf). `signoff/pending` holds no row. One budget of the project's own
+is not met: the top's share of the static drop. The requirement's 3% per
+core rail, with the lane's and the top's worst points added, is met (2.80%
+VDD, 2.92% VSS), but the top's own 1.36% (VDD) and 1.49% (VSS) exceed the
+1.2% share that the specification gives it. Mutant survivors are listed
+under the table. `runs/README.rst` names the run of each figure.
 
 The status of each level and area of work is given in the table below.
 
 | Item | State | Figure (run) |
 |---|---|---|
 | Lane `wge_lane` | **closed**: SIGNOFF PASS, 28 checks passed | setup +6.5 ps at SS, hold +6.8 ps at FF, both modes (lane-route-3) |
-| Top `wge`, full run | **open**: SIGNOFF FAIL; 22 checks pass, among them drc, lvs, ir, routing, crossings, equiv, clocks and power | setup +0.1 ps at SS; hold -0.9 ps at SS and -1.2 ps at FF, one endpoint each; slew 0.332 ns on 3 pins at SS (top-route-4) |
-| Top `wge`, latest layout | **open**: ir and clocks pass; slack and electrical fail before the ECO | setup -12.9 ps at SS (2 `drn_ready` paths); hold -3.3 ps (func FF) and -7.0 ps (shift FF) at scan-in pins; slew 0.341 ns on 2 pins (top-route-5 before its ECO, `--only ir,slack,electrical,clocks`) |
-| Top ECO | **open**: repairs found (26 slew buffers, 8 setup and 5 hold fixes), routing not finished: DRT-1231 twice, then a full reroute from the guides | top-route-5, `runs/wge_fourth_route.rst` |
+| Top `wge` | **closed**: SIGNOFF PASS, 29 checks passed | setup +13.4 ps at SS, hold +3.7 ps at FF, both modes; 30,413 cells (top-route-6) |
+| Top ECO stage | closed: setup, hold and slew repair on the routed top, routed in one attempt with no marker | top-route-5 and top-route-6, `runs/wge_fifth_route.rst` |
 | Function | closed at both levels: bench, coverage, mutants | top 99.8% lines, 99.2% branches; lane 99.7% lines, 98.7% branches |
-| Flat timing across levels | open: func hold -0.9 ps at SS and -1.2 ps at FF (one endpoint each, as in the hierarchical run), func setup +8.8 ps at SS; shift passes (hold +33.4 ps SS, +12.9 ps FF); not run on top-route-5 | `make flat-sta` on top-route-4, `runs/wge/flat_sta.txt` |
-| Static IR drop | signoff's ir check passes at both levels; the project's share check fails: top 1.36% (VDD) and 1.61% (VSS) against a 1.2% share, the VSS figure at the two clock buffers beside the `clk` pin, whose M4 pin displaces the rail's via stack; worst points stacked with the lane's: 2.80% and 3.03% | top-route-5 before its ECO; lane 1.44% and 1.42% |
-| Sensor rail | closed: 0.04% (VDD_SNS) and 0.49% (VSS_SNS); LVS passes | top-route-4 (drop also top-route-5) |
-| Top clock skew | clocks check passes; clk registers at 454 to 563 ps at SS (top-route-5 final report); 94.8 ps across both levels (top-route-4) | top-route-5, flat timing of top-route-4 |
-| Scan | chains stitched at both levels, no chain through a synchroniser's first stage (crossings passes); lane flush passes; top flush passes on the routed netlist of top-route-4 (25 min, outside CI) | `scripts/scan_flush.sh`, top-route-4 |
+| Flat timing across levels | closed: func setup +13.9 ps at SS; func hold +6.5 ps (SS) and +0.2 ps (FF, `opd_data[9]` into the gradient compressor); shift hold +37.8 ps (SS) and +12.4 ps (FF); TNS 0 throughout | `make flat-sta` on top-route-6, `runs/wge_route6/flat_sta.txt` |
+| Static IR drop | signoff's ir check passes at both levels; stacked worst points 2.80% (VDD) and 2.92% (VSS) pass; **open**: the top's own 1.36% and 1.49% exceed its 1.2% share (worst points at lane 1's and lane 7's supply pins) | top-route-6, `scripts/ir_shares.py`; lane 1.44% and 1.42% |
+| Sensor rail | closed: 0.04% (VDD_SNS) and 0.49% (VSS_SNS); LVS passes | top-route-6 |
+| Top clock skew | clocks check passes; clk registers at 485.6 to 566.3 ps at SS (final report), port skew 44.9 ps (limit 53.3 ps), 96.1 ps across both levels (flat timing) | top-route-6 |
+| Scan | chains stitched at both levels, no chain through a synchroniser's first stage (crossings passes); lane flush passes; top flush passes on the routed netlist of top-route-6 (25 min, outside CI) | `scripts/scan_flush.sh`, top-route-6 |
+
+Mutant survivors: with the directed vectors of commit e705fb3 (hazards
+and numerics cases of both benches), `signoff run --only
+bench,coverage,mutants` catches 30 of 30 and 20 of 20 at the top and 29 of
+30 and 18 of 20 at the lane. Three lane mutants survive, and a reading
+of the RTL found no output that they change: bank 2's drain read at the columns
+of another pair of the group (`wge_lane_crossbar.sv`, `drain_bank ==
+2'(b)`, which reads the same unwritten word), the stream buffer's read
+enable held high (`wge_lane_act_loader.sv`, `window_rd_en || load_read`,
+reads whose data nothing takes) and the hazard compare against the stage
+two cycles back at window entry 4 (`wge_lane_matcher.sv`, line 138, a case
+that a token's first group, always at offset 0, never reaches). This is
+from reading, not from a proof. The full sign-off runs above used the
+benches before these vectors.
 
 ## Targets against results
 
@@ -49,18 +55,18 @@ Each target of the requirements is listed with its measured value.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz at SS, hold at SS and FF | lane met (+6.5 ps setup, +6.8 ps hold); top-route-4 setup +0.1 ps, hold -0.9 ps at SS and -1.2 ps at FF (one endpoint each); top-route-5 before its ECO setup -12.9 ps | lane-route-3; top-route-4; top-route-5 |
+| Core clock | 937.5 MHz at SS, hold at SS and FF | met at both levels: lane +6.5 ps setup, +6.8 ps hold; top +13.4 ps setup at SS, hold +17.3 ps at SS and +3.7 ps at FF | lane-route-3; top-route-6 |
 | Throughput | at most 85 cycles per token at 50% density | 80.86 (4 products per cycle); 96.86 with the drain of a 64-token batch | top bench `test=workload` |
 | Lane size | about 24,000 cells, 6 regfiles | 20,619 synthesised, 24,627 placed after repair, tree and hold buffers | lane-route-3 |
-| Top size | about 14,000 cells, no SRAM | 18,733 synthesised (ceiling 28,000), 30,410 after tree, hold and routing repair (7,704 hold buffers at a 15 ps margin) | top-route-4 |
+| Top size | about 14,000 cells, no SRAM | 18,733 synthesised (ceiling 28,000), 30,413 after tree, hold, routing and ECO repair (7,810 hold buffers from the tree's repair) | top-route-6 |
 | Lane utilisation | 52% | 51.2% | lane-route-3 |
 | Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on top-place-1 |
 | SLVT share | at most 35% | 14.0% of the engine's placed cells | `scripts/slvt_share.tcl` |
 | Outline and edges | L around the notch; operand and drain ports on the notch's inner edges, register port and throttle on the far long edge | met | `scripts/check_floorplan.tcl` |
-| Layers | lanes M1 to M6, top to M7, M8 and M9 power | met at both levels (sign-off routing check) | lane-route-3; top-route-4 |
-| Static IR drop | lane 1.8% and top 1.2% of the 3% core share, 2% sensor rail | lane 1.44%; top 1.36% VDD, 1.61% VSS (share not met; stacked worst points 2.80% and 3.03%); sensor rail 0.49% | lane-route-3; top-route-5 before its ECO; `scripts/ir_shares.py` |
-| Sensor rail | reaches only the sensor and its two pads | grid and LVS checks pass | top-route-4 |
-| Power | not specified | 419.6 mW for the engine in `test=workload` (lanes counted from their own runs) | top-route-4 |
+| Layers | lanes M1 to M6, top to M7, M8 and M9 power | met at both levels (sign-off routing check) | lane-route-3; top-route-6 |
+| Static IR drop | 3% per core rail, lane and top added (the specification's shares: lane 1.8%, top 1.2%); 2% sensor rail | stacked 2.80% VDD, 2.92% VSS (met); lane 1.44%, 1.42% (share met); top 1.36%, 1.49% (share not met); sensor rail 0.49% | lane-route-3; top-route-6; `scripts/ir_shares.py` |
+| Sensor rail | reaches only the sensor and its two pads | grid and LVS checks pass | top-route-6 |
+| Power | not specified | 419.7 mW for the engine in `test=workload` (lanes counted from their own runs) | top-route-6 |
 | Clock uncertainty, derates, port budgets | 32/10 ps, 5% (10% typical-only), 430/480/530 ps, 4.5 ns | met by the early checks at both levels | `make ci` |
 
 ## Build and test
@@ -74,7 +80,7 @@ Verilog, KLayout and the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, both levels through placement, `signoff run --early` at both levels, and the floorplan, scan, SLVT, channel and four-state checks |
 | `make bench` | both testbenches on the RTL with Verilator |
 | `make lane` | the lane from RTL to GDS and its views (`build/wge_lane/`) |
-| `make top` | the top from RTL to GDS (`build/wge/`), about two hours on 8 threads to the final report, then the ECO stage (`make top-eco`), which in top-route-5 ran over an hour |
+| `make top` | the top from RTL to GDS (`build/wge/`), about two hours on 8 threads to the final report, then the ECO stage (`make top-eco`, about 30 minutes in top-route-6) |
 | `make signoff` | rebuilds both levels and runs the full `signoff run` on each, then the project's own checks |
 | `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels after `make signoff` |
 | `make check-demos` | shows each of the project's own checks failing on its bad input |
