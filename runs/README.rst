@@ -66,7 +66,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - +7.5
      - 0
-     - 0
+     - 0 beyond the stock classes, on the windows sampled
      - 9,487.5
      - sign-off failed only on scan_out without port buffers
    * - lane-route-2
@@ -76,7 +76,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - +6.6
      - 0
-     - 0
+     - 0 beyond the stock classes, on the windows sampled
      - 9,487.5
      - SIGNOFF PASS; FF hold 6.6 ps leaves little for flat timing
    * - lane-route-3
@@ -86,7 +86,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - +6.8
      - 0
-     - 0
+     - 0 beyond the stock classes, on the windows sampled (36 of 110; 7,504 stock markers in 14 rules not judged)
      - 9,487.5
      - SIGNOFF PASS with a 14 ps hold margin (runs/wge_lane/signoff_summary.txt); one endpoint still at 6.8 ps, the next at 11.4 ps in the flow's report
    * - top-route-1
@@ -116,7 +116,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - -12.8 (57 endpoints)
      - 0
-     - 0 (deck on 271 of 1,352 windows)
+     - 0 beyond the stock classes, on the windows sampled (271 of 1,352)
      - 109,073
      - SIGNOFF FAIL, items in signoff/pending (hold, scan slew, IR, sensor rail opens, scan crossing); see wge_second_route.rst
    * - top-route-4
@@ -126,7 +126,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - -1.2 (1 endpoint; SS -0.9)
      - 0
-     - 0 (deck on sampled windows)
+     - 0 beyond the stock classes, on the windows sampled
      - 109,073
      - SIGNOFF FAIL with slack, electrical (3 slew pins) and record open; drop 2.84/2.94%; see wge_third_route.rst
    * - top-route-5
@@ -136,7 +136,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - +1.2 (FF)
      - 0
-     - 0
+     - 0 beyond the stock classes, on the windows sampled (271 of 1,352)
      - 109,073
      - M5 pins clear of the straps; before the ECO setup -12.9 ps and three routing attempts that stopped; with the ECO of d9fd5a1 SIGNOFF PASS, drop 1.36/1.61%; see wge_fourth_route.rst and wge_fifth_route.rst
    * - top-route-6
@@ -146,7 +146,7 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0
      - +3.7
      - 0
-     - 0
+     - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 606,452 stock markers in 18 rules not judged)
      - 109,073
      - M4 pins clear of the rails' via stacks; SIGNOFF PASS (recorded), drop 1.36/1.49%, stacked 2.80/2.92%; see wge_fifth_route.rst
 

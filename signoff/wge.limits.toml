@@ -119,3 +119,10 @@ load_ff = 4
 figure = "token_cycles_at_4_products"
 value = "bench_cycles_per_token * bench_products_per_cycle / 4"
 max = 85
+
+# Outline from RTL freeze on: the L of 517.914 x 252.720 um (bounding box) that
+# eight lanes at 52% utilisation, plain channels of at most 12 um, the register
+# channel and the spine give.
+[[goal]]
+figure = "die_area_um2"
+max = 130900

@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.032]
+
+# Outline from RTL freeze on: 90.72 x 106.92 um, the lane at 52% utilisation.
+[[goal]]
+figure = "die_area_um2"
+max = 9700
