@@ -60,13 +60,12 @@ module wge_lane #(
     end
   end
 
+  // The data registers load every cycle. With the port's valid as their
+  // load enable, synthesis gates their clock with it, and the port would
+  // then end in a clock gate's enable instead of a register.
   always_ff @(posedge clk) begin
-    if (act_valid) begin
-      act_data_q <= act_data;
-    end
-    if (grd_valid) begin
-      grd_data_q <= grd_data;
-    end
+    act_data_q <= act_data;
+    grd_data_q <= grd_data;
   end
 
   // ==========================================================================
