@@ -25,6 +25,10 @@ Briarwood-WGE interface specification. This document gives how the engine is
 built, clocked, placed and powered, and how each target is met. Sizes and
 measured figures are collected in section 11.
 
+The RTL is frozen as of commit f60a6c0. Every later change to it names its
+reason in its commit message: a timing or hold report, a review finding or
+a failing test.
+
 2. Data flow
 ============
 
@@ -160,7 +164,7 @@ clock arrival at their registers (section 4.6). ``cnv_clk`` is generated on
 the output of the clock gate ``u_cnv_gate`` and drives only the sensor's
 ``CLK`` and the ``EN`` and ``SEL`` registers.
 
-The top's tree is built in four steps. The lanes' clock pins are taken off
+The top's tree is built in five steps. The lanes' clock pins are taken off
 the clock net, and the tree builder clocks the top's registers and clock
 gates. It treats each clock gate as one sink, so registers behind a gate's
 own subtree are clocked a buffer level or two after those on the main tree,
@@ -168,14 +172,21 @@ about 100 ps apart at SS. Each branch is then delayed by buffers, as near the
 root as its registers allow, until every register is clocked within about
 30 ps of the latest. The operand port's registers are intentionally clocked
 30 ps early, because the operand inputs bring no hold allowance (minimum
-input delay 0), and the drain queues 20 ps late, because they take the
-lanes' words without a register between and their scan chains continue into
-the lane feet. Both stay
-inside the window of 5% of the period that the port registers are held to.
-Last, each lane gets its own chain of buffers from the clock port, padded so
-that the lane's registers, at the insertion delay of its slow view, are
-clocked with the top's mean, and the top's tree is delayed at its root where
-even the shortest chain arrives later.
+input delay 0): clocked so, their inputs still missed hold by up to 11 ps at
+FF before repair, against about 41 ps at the common arrival, on 1,024
+endpoints. This stays inside the window of 5% of the period that the port
+registers are held to. Each lane then gets its own chain of buffers from the
+clock port, padded so that the lane's registers, at the mean insertion delay
+that its slow view carries, are clocked with the top's mean, and the top's
+tree is delayed at its root where even the shortest chain arrives later.
+Last, the scan chains of both levels are reordered behind the built tree by
+clock-gate group and then by placement, so that a chain crosses from one
+branch to another only once per group.
+
+The tree builder gives clock nets double width and spacing. At the top this
+rule is kept on M4 and above and reduced to the default on M1 to M3, where a
+clock wire drops to a gate or buffer beside the rails, so that an ECO that
+reads the routed wires back finds them legal.
 
 4.5 Port budgets of the top
 ---------------------------

@@ -38,6 +38,17 @@ if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" } {
   estimate_parasitics -placement
 }
 
+# Mean clock arrival at the block's registers. The model's clock pin
+# carries only the tree's shortest and longest paths, and the top balances
+# its own registers against this mean.
+if { $::env(ABSTRACT_CLOCKS) == "propagated" } {
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set stream [open $::env(ABSTRACT_DIR)/${design}_$corner.clock w]
+  puts $stream [format "clk mean_arrival_ps %.1f registers %d" \
+    [sta::time_sta_ui [lindex [dict values $clock_means] 0]] [dict size $clock_pins]]
+  close $stream
+}
+
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 

@@ -7,7 +7,9 @@
 # until the chains are stitched by location after global placement.
 #
 # The kit has no scan twin of a register with an asynchronous set or reset,
-# or of a falling-edge one, so such a register stops the flow here.
+# or of a falling-edge one, so such a register stops the flow here, unless
+# SCAN_SWAP_KEEP names it (instance patterns): the top's sensor EN and SEL
+# registers run on the falling edge of the divided clock and stay plain.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -21,11 +23,25 @@ if { $scan_enable_net == "NULL" } {
 # ----------------------------------------------------------------------------
 # Registers to replace
 # ----------------------------------------------------------------------------
+set keep_patterns {}
+if { [info exists ::env(SCAN_SWAP_KEEP)] } {
+  set keep_patterns $::env(SCAN_SWAP_KEEP)
+}
+
 set registers {}
 set refused   {}
+set kept      {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { [regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> size suffix] } {
+  set keep 0
+  foreach pattern $keep_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      set keep 1
+    }
+  }
+  if { $keep } {
+    lappend kept "[$inst getName] ($master_name)"
+  } elseif { [regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> size suffix] } {
     lappend registers [list $inst SDFH${size}_$suffix]
   } elseif { [regexp {^(DFF|DHL|DLL)} $master_name] } {
     lappend refused "[$inst getName] ($master_name)"
@@ -65,3 +81,6 @@ foreach entry $registers {
 }
 
 utl::info FLW 903 "Scan swap: [llength $registers] registers replaced by scan registers."
+if { [llength $keep_patterns] > 0 } {
+  utl::info FLW 904 "Scan swap: [llength $kept] registers left plain:\n  [join $kept "\n  "]"
+}

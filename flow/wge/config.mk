@@ -73,9 +73,16 @@ export SCAN_SWAP_KEEP   = u_sensor_ctrl.sensor_en* u_sensor_ctrl.sensor_sel*
 # places the rest after it; the stock pin placer is then skipped.
 export PRE_FLOORPLAN_TCL  = $(WGE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL      = $(WGE_FLOW)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(WGE_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export PDN_TCL            = $(WGE_FLOW)/pdn.tcl
 export POST_PDN_TCL       = $(WGE_FLOW)/sensor_rail.tcl
+
+# M5 straps of the core grid in um, shared by pdn.tcl and the pin plan,
+# which keeps M5 pins off them: a VSS and a VDD strap in every pitch
+export WGE_M5_STRAP_WIDTH   = 0.12
+export WGE_M5_STRAP_SPACING = 0.072
+export WGE_M5_STRAP_PITCH   = 5.4
+export WGE_M5_STRAP_OFFSET  = 0.300
 
 # Rows keep two rows (ten sites) from the lanes, so that no rail runs
 # along a lane's edge, where its obstructions would cut it

@@ -13,6 +13,10 @@
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 export WGE_CLOCK_LAYER    = M5
 
+# Clock nets keep the tree's double spacing above these layers only, here
+# and in the ECO
+export CLOCK_ACCESS_LAYERS = M1 M2 M3
+
 # The lanes' clock pins are taken off the clock net before the tree is
 # built (cts_prepare.tcl). After it, each lane gets its own buffer chain
 # from the port, and the top's tree and the chains are balanced so that the
@@ -21,7 +25,7 @@ export WGE_CLOCK_LAYER    = M5
 # A lane's clock pin loads more than a register's, so each chain ends in
 # the largest buffer.
 export PRE_CTS_TCL           = $(WGE_FLOW)/cts_prepare.tcl
-export WGE_LANE_LIB_SLOW     = $(LANE_LIB_SLOW)
+export WGE_LANE_CLOCK_SLOW   = $(LANE_ABSTRACT)/wge_lane_slow.clock
 export WGE_BALANCE_CORNER    = slow
 export WGE_LANE_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
 
@@ -33,11 +37,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(WGE_FLOW)/cts_repair.tcl
 export WGE_CTS_SDC        = $(SDC_FILE)
 
-# Repair margins, in the SDC's ps, here and after global routing. The top's
-# own paths end in its registers, which flat timing reads as the top does.
-# Hold: with 5 ps, the routed top (top-route-3) missed hold by up to 12.8 ps
-# at FF on scan-in pins of the lane feet, which global-route parasitics had
-# put within the margin; 15 ps covers that step.
+# Repair margins, in the SDC's ps, here and after global routing. Hold:
+# the flow's estimate is about 7 ps optimistic against extraction (the
+# lane's 14 ps margin gave 6.8 ps at sign-off), and the ECO stage repairs
+# the rest at 5 ps on extracted parasitics. A 15 ps margin leaves that
+# stage a few endpoints instead of every one the tree's repair touched.
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 15
 export TNS_END_PERCENT     = 100

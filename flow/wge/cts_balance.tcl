@@ -12,16 +12,17 @@ set ::wge_balance_buffers 0
 
 # Intended offsets from the common arrival, in ps. The operand port's
 # registers take opd_data with no hold allowance outside (minimum input
-# delay 0), so they are clocked early; the drain queues take the lanes'
-# words without a register between, and their scan chains continue into
-# the lane feet, so they are clocked late. Both stay inside the window of
-# 5% of the period that port registers are held to.
+# delay 0): clocked 30 ps early, they still missed hold by up to 11 ps at
+# FF before repair (top-route-6's tree, placement parasitics), against
+# about 41 ps at the common arrival, on 1,024 endpoints. The drain queues
+# once took a late offset too, for the lanes' drain words. Those misses
+# came from lanes clocked 20 ps early (their tree's longest path taken for
+# its mean), and they are balanced to the mean now.
 set ::wge_clock_offsets {
   u_act_compressor.low_data*             -30.0
   u_act_compressor.high_data*            -30.0
   u_grad_compressor.low_data*            -30.0
   u_grad_compressor.high_data*           -30.0
-  u_drain.g_lane*.u_fifo.words*           20.0
 }
 
 proc clock_offset { inst_name } {

@@ -18,25 +18,7 @@ set_wire_rc -clock -layer $::env(WGE_CLOCK_LAYER)
 # their own, which ignores the tree inside each lane. They are taken off
 # here and fed after the tree is built (cts_repair.tcl), each by its own
 # buffer chain timed so that the lane's registers are clocked with the top's.
-set block [ord::get_db_block]
-set ::wge_lane_clock_pins {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set source_pin [sta::sta_to_db_pin $source]
-    if { $source_pin == "NULL" } {
-      set net [[$block findBTerm [get_full_name $source]] getNet]
-    } else {
-      set net [$source_pin getNet]
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![[$inst getMaster] isBlock] } {
-        continue
-      }
-      lappend ::wge_lane_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
-    }
-  }
-}
+source $::env(FLOW_COMMON_DIR)/macro_clock_pins.tcl
+set ::wge_lane_clock_pins [take_macro_clock_pins]
 utl::info FLW 940 "Took [llength $::wge_lane_clock_pins] block clock pins off the clock nets\
   until the tree is built."

@@ -26,32 +26,36 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Insertion delay inside the lane, from its slow view
+# Clock routing rules
 # -----------------------------------------------------------------------------
-# The view's clock pin carries the lane tree's shortest and longest path
-# (min_ and max_clock_tree_path). The shortest ends at the register files,
-# which the lane clocks early; the lane's own report puts its registers'
-# mean within a few ps of the longest, so the longest is taken. A view
-# written with ideal clocks has no insertion in its arcs and a zero
-# shortest path, and then counts as zero.
-proc lane_insertion { lib_file } {
-  set stream [open $lib_file]
+# The tree builder gives clock nets double width and spacing on every layer.
+# On the access layers, where a clock wire drops to a gate or a buffer
+# beside the M1 and M2 rails, the routed wires kept only the default
+# spacing, and an ECO that reads them back found about 1,100 spacing markers
+# (top-route-5). The rule keeps its double spacing on the trunk layers and
+# takes the default on the access layers.
+source $::env(FLOW_COMMON_DIR)/clock_rules.tcl
+clock_rules_on_trunk $::env(CLOCK_ACCESS_LAYERS)
+
+# -----------------------------------------------------------------------------
+# Insertion delay inside the lane
+# -----------------------------------------------------------------------------
+# The lane's views carry the mean clock arrival at its registers, at the
+# slow corner, beside the model (flow/common/abstract.tcl). The model's own
+# longest tree path is 22 ps later than that mean in lane-route-3, and a
+# top balanced to it clocked the lanes' registers about 20 ps before its
+# own (flat timing of top-route-6).
+proc lane_insertion { clock_file } {
+  if { ![file exists $clock_file] } {
+    utl::error FLW 941 "No lane clock arrival file $clock_file."
+  }
+  set stream [open $clock_file]
   set text   [read $stream]
   close $stream
-  set start [string first {pin("clk")} $text]
-  if { $start < 0 } {
-    utl::error FLW 941 "No clock pin in $lib_file."
+  if { ![regexp {mean_arrival_ps\s+([-0-9.eE]+)} $text -> mean] } {
+    utl::error FLW 942 "No mean arrival in $clock_file."
   }
-  set text [string range $text $start [expr { $start + 2000 }]]
-  set value_pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}
-  if { ![regexp "min$value_pattern" $text -> shortest]
-       || ![regexp "max$value_pattern" $text -> longest] } {
-    utl::error FLW 942 "No clock tree path on the clock pin of $lib_file."
-  }
-  if { $shortest <= 0.0 } {
-    return 0.0
-  }
-  return $longest
+  return $mean
 }
 
 # -----------------------------------------------------------------------------
@@ -122,9 +126,9 @@ source $::env(WGE_FLOW)/cts_balance.tcl
 # Each lane's clock runs from the port along the spine, at mid height of the
 # spine above the notch, then straight to the lane's pin, with a buffer at
 # least every 80 um and the last one beside the pin.
-set insertion [lane_insertion $::env(WGE_LANE_LIB_SLOW)]
+set insertion [lane_insertion $::env(WGE_LANE_CLOCK_SLOW)]
 set top_start [top_mean_arrival]
-utl::info FLW 943 [format "Lane insertion delay %.1f ps (slow view); top registers' mean arrival %.1f ps." \
+utl::info FLW 943 [format "Lane registers' mean insertion delay %.1f ps (slow view); top registers' mean arrival %.1f ps." \
   $insertion $top_start]
 
 set die_points [[$block getDieAreaPolygon] getPoints]
@@ -319,18 +323,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(WGE_CTS_SDC)
 
-# The flow's SDC times scan_en and test_mode at 40% of the core period, as
-# it does the chains' own ports. Their nets reach every scan register and
-# clock gate, about 800 ps of buffering, and they change only in shift
-# mode, where sign-off gives them 4.0 ns of the 10 ns shift clock. Their
-# setup is left to sign-off's shift mode; hold is still repaired here.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 
-# For the same reason the chains' inputs are timed against rp_clk only in
-# shift mode: the flow's SDC gives scan_in a clk input delay counted from the
-# clk registers' mean arrival, which the one-period bound into rp_clk then
-# counts in full.
-set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks rp_clk]
+# -----------------------------------------------------------------------------
+# Scan chains behind the tree
+# -----------------------------------------------------------------------------
+# Each chain is reordered by clock-gate group, then by placement, so that its
+# hops stay on one branch of the tree and need no hold repair.
+source $::env(FLOW_COMMON_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
 set summary $::env(REPORTS_DIR)/4_cts_summary.txt
@@ -355,10 +355,8 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 # -----------------------------------------------------------------------------
 # The sensor's EN and SEL registers sit behind the divider, the gate and an
 # inverter, about 450 ps after the registers that feed them, and the lane
-# foot registers face the lanes' own trees. The buffer limit is kept above
-# the stock fifth of the instances so that repair never stops part way.
-set hold_buffer_percent 50
-repair_timing_helper -max_buffer_percent $hold_buffer_percent
+# foot registers face the lanes' own trees.
+repair_timing_helper
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -270,11 +270,15 @@ foreach {left right} {0 1 1 2 3 4 5 6 6 7} {
 
 # At the foot of the register channel, its keep-out touching the spine; its
 # pins on the south edge face the sensor control in the spine. The sensor's
-# M5 pins sit on the M5 tracks when its origin lies on a multiple of the M5
-# pitch and the site width (0.432 um).
+# M5 pins sit on the M5 tracks when its origin lies on a multiple of both the
+# M5 pitch and the site width (0.432 um in ASAP7).
 set sensor_inst    [lindex [get_cells -hierarchical -filter "ref_name == wge_sensor"] 0]
 set sensor_name    [get_full_name $sensor_inst]
-set sensor_grid    0.432
+set sensor_grid    [$site getWidth]
+while {$sensor_grid % [[$tech findLayer M5] getPitch] != 0} {
+  incr sensor_grid [$site getWidth]
+}
+set sensor_grid    [expr {$sensor_grid / double($dbu)}]
 set sensor_x       [expr {$register_x + ($register_width - $sensor_width) / 2.0}]
 set sensor_x       [expr {round($sensor_x / $sensor_grid) * $sensor_grid}]
 set spine_top      [expr {$arm_height + $spine_height}]
@@ -343,21 +347,26 @@ proc bus_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Pins on M5 keep clear of the core grid's M5 straps (pdn.tcl: a VSS and a
-# VDD strap from 0.24 to 0.552 um in every 5.4 um). pdngen cuts a strap
-# short where it meets a pin, so the rows under the drain port had no via
-# up to M5 and fed their cells from 30 um away along M2.
-set ::wge_m5_straps {0.24 0.552 5.4}
+# Pins on M5 keep clear of the core grid's M5 straps, a VSS and a VDD strap
+# in every pitch (the power grid's WGE_M5_STRAP_* settings). pdngen cuts a
+# strap short where it meets a pin, so the rows under the drain port had no
+# via up to M5 and fed their cells from 30 um away along M2.
+set strap_width    $::env(WGE_M5_STRAP_WIDTH)
+set strap_spacing  $::env(WGE_M5_STRAP_SPACING)
+set strap_offset   $::env(WGE_M5_STRAP_OFFSET)
+set strap_low      [expr {round(($strap_offset - $strap_width / 2.0) * $dbu) / double($dbu)}]
+set strap_high     [expr {round(($strap_offset + $strap_width * 1.5 + $strap_spacing) * $dbu) / double($dbu)}]
+set ::wge_m5_straps [list $strap_low $strap_high $::env(WGE_M5_STRAP_PITCH)]
 set ::wge_m5_strap_clearance 0.2
 
 # Pins on M4 whose length reaches an M5 strap keep clear of the rails'
-# via stacks there (pdn.tcl: M2 followpins every 0.27 um, joined to each M5
-# strap by an M2-M5 stack whose M4 pad is 0.024 um high). pdngen leaves out
+# via stacks there (pdn.tcl: M2 followpins on every row edge, joined to each
+# M5 strap by an M2-M5 stack whose M4 pad is 0.024 um high). pdngen leaves out
 # a stack whose M4 pad would come within spacing of a pin: on top-route-5
 # the clock pin, 0.012 um below the VSS rail at y 112.32 um, took away the
 # stack at the strap x 173.1 um beside the clock entry buffer, the worst
 # point of the VSS drop. Such pins skip the tracks within 0.06 um of a rail.
-set ::wge_rail_pitch 0.27
+set ::wge_rail_pitch $row_height
 set ::wge_rail_clearance 0.06
 
 # 1 when a pin on the track, spanning 'span' (from, to) across it, would

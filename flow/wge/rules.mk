@@ -67,7 +67,7 @@ $(WGE_WORK)/floorplan.odb: $(WGE_WORK)/synth.v $(WGE_CONFIG) $(WGE_FLOW_DIR)/flo
                            $(WGE_FLOW_DIR)/layer_rc.tcl \
                            $(WGE_FLOW_DIR)/pdn.tcl $(WGE_FLOW_DIR)/sensor_rail.tcl \
                            $(WGE_FLOW_DIR)/supply_shapes.tcl \
-                           $(WGE_FLOW_DIR)/bumps.tcl $(WGE_FLOW_DIR)/scan_swap.tcl
+                           $(WGE_FLOW_DIR)/bumps.tcl $(COMMON_FLOW)/scan_swap.tcl
 	rm -f $(WGE_RESULTS)/2_*
 	$(call wge_flow,do-floorplan,$(DONT_USE_PNR)) \
 	  > $(WGE_LOGS)/floorplan.make.log 2>&1 || { tail -30 $(WGE_LOGS)/floorplan.make.log; exit 1; }
@@ -110,7 +110,8 @@ $(WGE_WORK)/placed.odb: $(WGE_WORK)/floorplan.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/
 top-cts: $(WGE_WORK)/cts.odb
 
 $(WGE_WORK)/cts.odb: $(WGE_WORK)/placed.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/cts.mk \
-                     $(WGE_FLOW_DIR)/cts_prepare.tcl $(WGE_FLOW_DIR)/cts_repair.tcl \
+                     $(WGE_FLOW_DIR)/cts_prepare.tcl $(WGE_FLOW_DIR)/cts_repair.tcl $(COMMON_FLOW)/scan_reorder.tcl $(COMMON_FLOW)/macro_clock_pins.tcl \
+                     $(COMMON_FLOW)/clock_rules.tcl \
                      $(WGE_FLOW_DIR)/cts_balance.tcl \
                      $(COMMON_FLOW)/timing_summary.tcl $(WGE_LANE_VIEWS)
 	rm -f $(WGE_RESULTS)/4_* $(WGE_REPORTS)/4_*
@@ -163,22 +164,26 @@ $(WGE_WORK)/final_pre_eco.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summa
 
 # The ECO repairs setup and hold on extracted parasitics, where 5 ps
 # covers the difference between the flow's and sign-off's timing of the
-# same SPEF. WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed;
+# same SPEF. Hold takes 8 ps, so that flat timing across both levels keeps
+# 5 ps at FF: at 5 ps, sign-off read 3.7 ps (top-route-6).
+# WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed;
 # WGE_ECO_FULL_REROUTE = 1 routes every signal net again from its guides.
 WGE_ECO_SETUP_MARGIN  ?= 5
-WGE_ECO_HOLD_MARGIN   ?= 5
+WGE_ECO_HOLD_MARGIN   ?= 8
 WGE_ECO_SIGNAL_REPAIR ?= 1
 WGE_ECO_FULL_REROUTE  ?= 0
 
-$(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(WGE_FLOW_DIR)/eco.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
+$(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/clock_rules.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
+                      $(WGE_FLOW_DIR)/eco_supply.tcl $(WGE_FLOW_DIR)/eco_sensor.tcl \
                       $(COMMON_FLOW)/timing_summary.tcl
 	rm -f $(WGE_RESULTS)/6_1_fill.* $(WGE_RESULTS)/6_final.* $(WGE_REPORTS)/6_eco_*
 	cp $< $(WGE_RESULTS)/6_eco_in.odb
 	cp $(WGE_WORK)/final_pre_eco.sdc $(WGE_RESULTS)/6_eco_in.sdc
-	$(call wge_script,$(WGE_FLOW_DIR)/eco.tcl,6_eco,ECO_INPUT_ODB=6_eco_in.odb ECO_INPUT_SDC=6_eco_in.sdc \
+	$(call wge_script,$(COMMON_FLOW)/eco.tcl,6_eco,ECO_INPUT_ODB=6_eco_in.odb ECO_INPUT_SDC=6_eco_in.sdc \
 	  ECO_INPUT_SPEF=$(WGE_WORK)/final_pre_eco.spef ECO_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) \
-	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR) ECO_FULL_REROUTE=$(WGE_ECO_FULL_REROUTE))
+	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR) ECO_FULL_REROUTE=$(WGE_ECO_FULL_REROUTE) \
+	  ECO_SUPPLY_TCL=$(WGE_FLOW_DIR)/eco_supply.tcl ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_sensor.tcl)
 	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
 	cat $(WGE_WORK)/eco_summary.txt
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \

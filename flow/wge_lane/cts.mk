@@ -12,6 +12,10 @@
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_L
 export LANE_CLOCK_LAYER    = M5
 
+# The ECO reads clock nets' double spacing back on the trunk layers only,
+# above these (flow/common/eco.tcl)
+export CLOCK_ACCESS_LAYERS = M1 M2 M3
+
 # The register files' clock pins are taken off the clock net before the
 # tree is built and hung on the register tree after it (cts_prepare.tcl,
 # cts_repair.tcl). The tree builder would otherwise give them a macro tree
@@ -29,15 +33,13 @@ export LANE_CTS_SDC        = $(LANE_SDC)
 # ----------------------------------------------------------------------------
 # Repair margins, in ps
 # ----------------------------------------------------------------------------
-# Hold: flat timing of the top read hold inside a block 4 to 6 ps worse than
-# the block alone, so the lane must keep that much at sign-off. The flow's
-# parasitics are estimates: with a 10 ps margin the global-route repair
-# left 10.0 ps at the fast corner and sign-off's extraction read 6.6 ps, so
-# the margin is 14 ps beyond the SDC's 10 ps hold uncertainty. Most of the
-# hold repair is on scan hops between registers of different gated
-# branches, one or two BUFx2 each: after the tree, 1,050 endpoints missed
-# hold, 1,920 missed it by less than 10 ps and 2,600 by less than 15 ps.
-# The same margin holds in the repair after global routing. Setup: detailed
-# routing gave back 20 to 45 ps on ASAP7 blocks, so a small margin suffices.
+# Hold: the flow's estimate is optimistic against extraction. With a 14 ps
+# margin after global routing, sign-off read 6.8 ps at FF (lane-route-3);
+# with 6 ps the same layout would miss. The step applies to every path, so
+# the margin does. The hold repair that the margin once cost was mostly on
+# scan hops between registers of different gated branches, which the
+# chains no longer take after they are reordered behind the tree.
+# Setup: detailed routing gave back 20 to 45 ps on ASAP7 blocks, so a small
+# margin suffices.
 export HOLD_SLACK_MARGIN   = 14
 export SETUP_SLACK_MARGIN  = 5

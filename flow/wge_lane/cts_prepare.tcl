@@ -21,25 +21,7 @@ set_wire_rc -clock -layer $::env(LANE_CLOCK_LAYER)
 # builder then skips the whole net (CTS-0105). So every macro pin on a
 # clock source's net is taken off it here, and cts_repair.tcl hangs it on
 # the built tree.
-set block [ord::get_db_block]
-set ::lane_macro_clock_pins {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set source_pin [sta::sta_to_db_pin $source]
-    if { $source_pin == "NULL" } {
-      set net [[$block findBTerm [get_full_name $source]] getNet]
-    } else {
-      set net [$source_pin getNet]
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![[$inst getMaster] isBlock] } {
-        continue
-      }
-      lappend ::lane_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-      $iterm disconnect
-    }
-  }
-}
+source $::env(FLOW_COMMON_DIR)/macro_clock_pins.tcl
+set ::lane_macro_clock_pins [take_macro_clock_pins]
 utl::info FLW 930 "Took [llength $::lane_macro_clock_pins] macro clock pins off the clock nets\
   until the tree is built."

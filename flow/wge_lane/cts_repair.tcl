@@ -168,6 +168,14 @@ dict for {inst_name pin_names} $by_macro {
 detailed_placement
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Scan chains behind the tree
+# -----------------------------------------------------------------------------
+# Each chain is reordered by clock-gate group, then by placement, so that its
+# hops stay on one branch of the tree and need no hold repair.
+source $::env(FLOW_COMMON_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+
 set summary $::env(REPORTS_DIR)/4_cts_summary.txt
 file delete $summary
 write_timing_summary $summary "After the tree, before repair (placement parasitics)"

@@ -102,7 +102,7 @@ $(LANE_WORK)/place_cells.txt: $(LANE_WORK)/placed.odb $(COMMON_FLOW)/cell_report
 lane-cts: $(LANE_WORK)/cts.odb $(LANE_WORK)/cts_cells.txt
 
 $(LANE_WORK)/cts.odb: $(LANE_WORK)/placed.odb $(LANE_FLOW)/cts.mk \
-                      $(LANE_FLOW)/cts_prepare.tcl $(LANE_FLOW)/cts_repair.tcl \
+                      $(LANE_FLOW)/cts_prepare.tcl $(LANE_FLOW)/cts_repair.tcl $(COMMON_FLOW)/scan_reorder.tcl $(COMMON_FLOW)/macro_clock_pins.tcl \
                       $(COMMON_FLOW)/timing_summary.tcl $(LANE_SDC_FILES)
 	rm -f $(LANE_RESULTS)/4_* $(LANE_REPORTS)/4_*
 	$(call lane_flow,do-cts,$(DONT_USE_PNR)) \
@@ -147,10 +147,34 @@ $(LANE_WORK)/routed.odb: $(LANE_WORK)/grt.odb
 # The final report draws its pictures with the GUI off screen.
 lane-final: $(LANE_WORK)/final.gds $(LANE_WORK)/final_cells.txt
 
-$(LANE_WORK)/final.odb: $(LANE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl
+$(LANE_WORK)/final_pre_eco.odb: $(LANE_WORK)/routed.odb $(COMMON_FLOW)/final_summary.tcl
 	rm -f $(LANE_RESULTS)/6_*
 	$(call lane_flow,do-final,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
 	  > $(LANE_LOGS)/final.make.log 2>&1 || { tail -30 $(LANE_LOGS)/final.make.log; exit 1; }
+	cp $(LANE_REPORTS)/6_final_summary.txt $(LANE_WORK)/final_pre_eco_summary.txt
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_WORK)/final_pre_eco.spef
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_WORK)/final_pre_eco.sdc
+	cp $(LANE_RESULTS)/6_final.odb $@
+
+# ECO on the routed lane with its extracted parasitics, as at the top: setup
+# and hold at the margins below, the changed nets routed again, then the
+# final report once more. Detailed routing can lose setup on a long net
+# that global routing estimated short: lane-route-4 went from -3.5 ps after
+# global routing to -22.0 ps on a 70-fanout net of the matcher.
+LANE_ECO_SETUP_MARGIN ?= 5
+LANE_ECO_HOLD_MARGIN  ?= 8
+
+$(LANE_WORK)/final.odb: $(LANE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/clock_rules.tcl $(COMMON_FLOW)/timing_summary.tcl
+	rm -f $(LANE_RESULTS)/6_1_fill.* $(LANE_RESULTS)/6_final.* $(LANE_REPORTS)/6_eco_*
+	cp $< $(LANE_RESULTS)/6_eco_in.odb
+	cp $(LANE_WORK)/final_pre_eco.sdc $(LANE_RESULTS)/6_eco_in.sdc
+	$(call lane_script,$(COMMON_FLOW)/eco.tcl,6_eco,ECO_INPUT_ODB=6_eco_in.odb ECO_INPUT_SDC=6_eco_in.sdc \
+	  ECO_INPUT_SPEF=$(LANE_WORK)/final_pre_eco.spef ECO_OUTPUT_ODB=$(LANE_RESULTS)/6_1_fill.odb \
+	  ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN))
+	cp $(LANE_REPORTS)/6_eco_summary.txt $(LANE_WORK)/eco_summary.txt
+	cat $(LANE_WORK)/eco_summary.txt
+	$(call lane_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
+	  > $(LANE_LOGS)/final_eco.make.log 2>&1 || { tail -30 $(LANE_LOGS)/final_eco.make.log; exit 1; }
 	cp $(LANE_REPORTS)/6_final_summary.txt $(LANE_WORK)/final_summary.txt
 	cp $(LANE_RESULTS)/6_final.v $(LANE_WORK)/final.v
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_WORK)/final.spef

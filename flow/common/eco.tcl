@@ -1,8 +1,10 @@
 # =============================================================================
-# eco.tcl    Hold and slew repair on the routed top, with extracted parasitics
+# eco.tcl    Timing repair on a routed block, with extracted parasitics
 # =============================================================================
-# Run through the flow's 'run' target after the final report (make top-eco).
-# With ECO_SIGNAL_REPAIR = 0 only the supply fix below is made.
+# Run through the flow's 'run' target after the final report (make top-eco,
+# make lane-eco). ECO_SUPPLY_TCL and ECO_PRE_REPAIR_TCL add a level's own
+# edits.
+# With ECO_SIGNAL_REPAIR = 0 only the level's supply fix is made.
 # Reads ECO_INPUT_ODB (the routed, filled database of the final report) with
 # its SDC and the extracted SPEF at both corners, repairs what the routed
 # parasitics show and global-route parasitics hid:
@@ -38,50 +40,10 @@ file delete $summary
 write_timing_summary $summary "Before the ECO (routed, extracted parasitics)"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6_eco_electrical_before.txt
 
-# -----------------------------------------------------------------------------
-# Sensor rail vias
-# -----------------------------------------------------------------------------
-# A database whose sensor rail was drawn while the V6 cut size was read as 0
-# (supply_shapes.tcl) has V6 arrays without cuts: they are drawn again over
-# the overlap of the rail's M6 pads and M7 straps. Other databases have none.
-source $::env(WGE_FLOW)/supply_shapes.tcl
-set dbu [$block getDbUnitsPerMicron]
-set rail_arrays 0
-foreach name {VDD_SNS VSS_SNS} {
-  set net [$block findNet $name]
-  foreach swire [$net getSWires] {
-    set m6_boxes {}
-    set m7_boxes {}
-    set broken {}
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via != "NULL" && [$via hasParams] && [[$via getViaParams] getXCutSize] == 0} {
-          lappend broken $box
-        }
-        continue
-      }
-      set corners [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-      switch [[$box getTechLayer] getName] {
-        M6 { lappend m6_boxes $corners }
-        M7 { lappend m7_boxes $corners }
-      }
-    }
-    if {[llength $broken] == 0} {
-      continue
-    }
-    foreach box $broken {
-      odb::dbSBox_destroy $box
-    }
-    foreach pad $m6_boxes {
-      foreach strap $m7_boxes {
-        incr rail_arrays [add_via_array $swire M6 M7 $pad $strap {0.34 0.08}]
-      }
-    }
-  }
+# Level's own supply fixes
+if { [info exists ::env(ECO_SUPPLY_TCL)] && $::env(ECO_SUPPLY_TCL) != "" } {
+  source $::env(ECO_SUPPLY_TCL)
 }
-utl::info FLW 992 "wge eco: $rail_arrays sensor-rail V6 arrays drawn again"
 
 # -----------------------------------------------------------------------------
 # Edits
@@ -89,7 +51,7 @@ utl::info FLW 992 "wge eco: $rail_arrays sensor-rail V6 arrays drawn again"
 # ECO_SIGNAL_REPAIR = 0 leaves the signal nets as they are.
 set signal_repair [expr {[info exists ::env(ECO_SIGNAL_REPAIR)] ? $::env(ECO_SIGNAL_REPAIR) : 1}]
 if {!$signal_repair} {
-  utl::info FLW 993 "wge eco: signal repair off; the signal nets are left as routed"
+  utl::info FLW 993 "eco: signal repair off; the signal nets are left as routed"
   write_timing_summary $summary "After the ECO (signal nets unchanged)"
   orfs_write_db $::env(ECO_OUTPUT_ODB)
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC) [file rootname $::env(ECO_OUTPUT_ODB)].sdc
@@ -106,68 +68,10 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# -----------------------------------------------------------------------------
-# Hold into the sensor's EN and SEL registers, at SS
-# -----------------------------------------------------------------------------
-# cnv_clk reaches these registers through the divider and the conversion
-# gate, about 500 ps after clk reaches their clk-domain drivers. The tree's
-# hold repair stops short of them at SS (top-route-5: -47.6 ps after global
-# routing), since the FF view of a session with both corners is wrong for
-# them (below). Each D pin gets delay buffers until its SS hold slack
-# reaches ECO_HOLD_MARGIN, while its SS setup slack stays above 100 ps.
-set slow_scene [lindex [sta::scenes] 0]
-if { $slow_scene != "slow" } {
-  utl::error FLW 995 "wge eco: expected the slow scene first, found $slow_scene"
+# Level's own edits ahead of the repair
+if { [info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) != "" } {
+  source $::env(ECO_PRE_REPAIR_TCL)
 }
-set sensor_buffers 0
-foreach pin [get_pins -quiet [all_registers -clock cnv_clk -edge_triggered -data_pins]] {
-  set pin_name [get_full_name $pin]
-  for {set round 0} {$round < 12} {incr round} {
-    set slacks {}
-    foreach min_max {min max} {
-      set path [find_timing_paths -to $pin -path_delay $min_max -scenes $slow_scene]
-      if { [llength $path] != 1 } {
-        utl::error FLW 996 "wge eco: no SS path to $pin_name"
-      }
-      lappend slacks [get_property [lindex $path 0] slack]
-    }
-    lassign $slacks hold_slack setup_slack
-    if { $hold_slack >= $::env(ECO_HOLD_MARGIN) || $setup_slack < 100 } {
-      break
-    }
-    # By odb: insert_buffer legalises its cell and stops with SIGFPE in a
-    # session that has not run the detailed placer.
-    set name     wge_eco_sensor_hold_$sensor_buffers
-    set load     [sta::sta_to_db_pin $pin]
-    set net      [$load getNet]
-    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
-    set new_net  [odb::dbNet_create $block ${name}_net]
-    $load disconnect
-    $load connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    set box      [[$load getInst] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    incr sensor_buffers
-  }
-  utl::info FLW 997 [format "wge eco: %s SS hold %.1f ps, setup %.1f ps" $pin_name $hold_slack $setup_slack]
-}
-utl::info FLW 998 "wge eco: $sensor_buffers delay buffers ahead of the sensor's EN and SEL registers"
-
-# With both corners in one session, the divided clocks (cnv_div at the
-# conversion clock's gate, cnv_clk behind it) take the slow corner's latency
-# up to the divider at the fast corner as well: the gate's enable and the
-# sensor's EN and SEL registers then read 190 to 350 ps short of hold at FF
-# here, where sign-off, one corner at a time, finds them met. Likewise the
-# sensor's capture register read 29 ps short of setup at FF from cnv_clk.
-# Paths into and out of those two clocks are left out of the repair below.
-set divided_clocks [get_clocks -quiet {cnv_div cnv_clk}]
-if { [llength $divided_clocks] != 2 } {
-  utl::error FLW 990 "wge eco: expected the clocks cnv_div and cnv_clk, found [llength $divided_clocks]"
-}
-set_false_path -to $divided_clocks
-set_false_path -from $divided_clocks
 
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -297,25 +201,18 @@ if { [info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE) } {
   }
 }
 set unrouted [unroute_nets [dict values $changed_nets]]
-utl::info FLW 991 "wge eco: $added cells added, $resized resized, $neighbour_count neighbours, $unrouted nets routed again"
+utl::info FLW 991 "eco: $added cells added, $resized resized, $neighbour_count neighbours, $unrouted nets routed again"
 global_route -end_incremental
 
-# The clock nets keep their wires but lose their non-default rules (the
-# tree's CTS_NDR_*, with wider spacing). The route stage ended with no
-# marker, yet read back from the database the clock wires' access vias at
-# gating cells and buffers broke that spacing against the M1 and M2 rails:
-# on top-route-5 the first pass of the ECO's routing left about 1,100
-# spacing markers on 449 clock nets, which no later pass cleared, since the
-# router does not route a net it was not given, and its rip-ups around
-# such kept nets ended in DRT-1231.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] != "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-utl::info FLW 989 "wge eco: $ndr_nets nets lose their non-default routing rule"
+
+# Clock nets keep the tree's double spacing on the trunk layers only. Where
+# a clock wire drops to a gate or a buffer beside the M1 and M2 rails it was
+# routed at the default spacing, so, read back under a rule with double
+# spacing there, it gives markers on nets that the router was not given and
+# cannot clear (about 1,100 on top-route-5, 431 on lane-route-4). The top's
+# tree has this rule from the start (cts_repair.tcl).
+source $::env(FLOW_COMMON_DIR)/clock_rules.tcl
+clock_rules_on_trunk $::env(CLOCK_ACCESS_LAYERS)
 
 # Should the router still stop on a pin without access point (DRT-1231),
 # the named pin's cell and the cells within 2 um of it lose their wires and
@@ -344,7 +241,7 @@ proc route_eco {route_args} {
           set inst [$block findInst [string map {\\ {}} $inst_name]]
         }
         if { $inst == "NULL" } {
-          error "wge eco: DRT-1231 names $pin, which is not in the database"
+          error "eco: DRT-1231 names $pin, which is not in the database"
         }
         lappend nets {*}[cell_nets $inst]
         foreach other [neighbours $inst 2.0] {
@@ -358,7 +255,7 @@ proc route_eco {route_args} {
         }
       }
     }
-    utl::warn FLW 994 "wge eco: routing attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [unroute_nets $nets] nets lose their wires"
+    utl::warn FLW 994 "eco: routing attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access; [unroute_nets $nets] nets lose their wires"
   }
 }
 route_eco $route_args
