@@ -25,34 +25,67 @@ include scripts/rules.mk
 # timing checks and the floorplan and scan targets. In CI the top is placed
 # against lane views written from the placed lane with ideal clocks; the
 # full flow writes them from the routed lane instead.
+#
+# ci runs its steps as CI_JOBS parallel jobs: the function checks of the two
+# levels run beside each other and beside the flow, whose placement of both
+# levels is the longest branch. The function checks run at a lower priority,
+# because the mutant runs take every free core and the flow must not wait
+# for them.
 CI_OUT          := $(BUILD)/ci
+CI_JOBS         ?= 4
+CI_NICE         ?= nice -n 10
 LANE_VIEW_FILES := $(addprefix $(BUILD)/wge_lane/abstract/,wge_lane.lef wge_lane_slow.lib wge_lane_typical.lib wge_lane_fast.lib)
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_VIEWS        := $(addprefix ci-view-,slow typical fast)
 
-.PHONY: ci ci-function ci-place ci-early
+.PHONY: ci ci-steps ci-function ci-function-lane ci-function-top ci-place $(CI_VIEWS) \
+        ci-early ci-early-lane ci-early-top ci-checks
 
-ci: ci-function ci-place ci-early checks-ci
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-steps
 
-ci-function: model-test
-	signoff run signoff/wge_lane.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/wge_lane
-	signoff run signoff/wge.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/wge
+ci-steps: ci-function ci-place ci-early ci-checks
 
-ci-place: lane-place
+# Function
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane: model-test
+	$(CI_NICE) signoff run signoff/wge_lane.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/wge_lane
+
+ci-function-top: model-test
+	$(CI_NICE) signoff run signoff/wge.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/wge
+
+# Placement: the lane, its views (one session a corner), then the top
+$(CI_VIEWS): ci-view-%: $(LANE_WORK)/placed.odb
 	mkdir -p $(LANE_ABSTRACT)
-	$(foreach corner,slow typical fast,$(call lane_script,$(COMMON_FLOW)/abstract.tcl,7_abstract_placed_$(corner), \
-	  CORNERS=$(corner) ABSTRACT_ODB=$(LANE_WORK)/placed.odb ABSTRACT_DIR=$(LANE_ABSTRACT) \
-	  ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(LANE_VIEWS_SDC) ABSTRACT_CLOCKS=ideal) &&) true
+	$(call lane_script,$(COMMON_FLOW)/abstract.tcl,7_abstract_placed_$*, \
+	  CORNERS=$* ABSTRACT_ODB=$(LANE_WORK)/placed.odb ABSTRACT_DIR=$(LANE_ABSTRACT) \
+	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(LANE_VIEWS_SDC) ABSTRACT_CLOCKS=ideal)
+
+ci-place: lane-place $(CI_VIEWS)
 	$(MAKE) top-place $(foreach view,$(LANE_VIEW_FILES),-o $(view))
 
-ci-early: ci-place
+# Early timing checks, each level as soon as it is placed
+ci-early: ci-early-lane ci-early-top
+
+ci-early-lane: $(LANE_WORK)/placed.odb
 	signoff run signoff/wge_lane.toml --early $(BUILD)/wge_lane/placed.odb --out $(CI_OUT)/wge_lane.early
+
+ci-early-top: ci-place
 	signoff run signoff/wge.toml --early $(BUILD)/wge/placed.odb --out $(CI_OUT)/wge.early
+
+# Floorplan and scan targets of the placed levels: checks-ci reads the
+# databases as they are, so it starts only once both are placed
+ci-checks: ci-place
+	$(MAKE) --no-print-directory checks-ci
 
 # =============================================================================
 # Sign-off
 # =============================================================================
 # Both levels from a clean checkout to GDS, then the full sign-off of each
-# and the project's own checks.
+# and the project's own checks on the final layouts. The checks wait for
+# both sign-off runs, whose reports they read, so make -j cannot start
+# them early.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-lane signoff-top
@@ -65,26 +98,169 @@ signoff-lane: lane
 signoff-top: top signoff-lane
 	signoff run signoff/wge.toml --out $(SIGNOFF_OUT)/wge
 
+checks: signoff-lane signoff-top
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and the sensor's
-# views, collected from the signed-off build. The netlists and SPEF are the
-# ones that the sign-off run wrote and timed.
-HANDOFF := $(BUILD)/handoff
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the sensor's
+# views and the flat timing reports, with a manifest. handoff signs off
+# first; handoff-collect takes the build as it stands and rebuilds nothing.
+# The netlists and SPEF are the ones that the sign-off runs wrote and timed.
+HANDOFF        ?= $(BUILD)/handoff
+HANDOFF_WORK   ?= $(HANDOFF).work
+HANDOFF_CORES  ?= 2
+HANDOFF_SCRIPTS = $(ROOT)/scripts/handoff
+HANDOFF_KIT_DIR = $(HANDOFF_WORK)/liberty
 
-.PHONY: handoff
+# Builds of the signed-off layouts, the runs that made them and their
+# commits. A build kept under another folder is named here; the manifest
+# then holds it to the checksums recorded for the usual folder.
+HANDOFF_TOP_BUILD   ?= $(BUILD)/wge
+HANDOFF_LANE_BUILD  ?= $(BUILD)/wge_lane
+HANDOFF_TOP_RUN     ?= top-route-6
+HANDOFF_TOP_COMMIT  ?= e0fb1bf
+HANDOFF_LANE_RUN    ?= lane-route-3
+HANDOFF_LANE_COMMIT ?= 00b32aa
+HANDOFF_FLAT_COMMIT  = $(shell git -C $(ROOT) log -1 --format=%h -- scripts/flat_sta.tcl sdc)
+
+# Corners of the views, and the kit's name of each
+HANDOFF_CORNERS     := slow typical fast
+HANDOFF_KIT_CORNERS := slow=SS typical=TT fast=FF
+kit_corner           = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_KIT_CORNERS)))
+
+# $(call handoff_copy,SOURCE,FILE,RUN,COMMIT,STEP): a file and its origin
+handoff_copy = cp $(1) $(HANDOFF)/$(2) \
+               && printf '%s\t%s\t%s\t%s\t%s\n' '$(2)' '$(1:$(ROOT)/%=%)' '$(3)' '$(4)' '$(5)' >> $(HANDOFF)/origins.tsv
+# $(call handoff_made,FILE,SOURCE,RUN,STEP): a file written by this step
+handoff_made = printf '%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' 'checkout' '$(4)' >> $(HANDOFF)/origins.tsv
+
+# $(call handoff_abstract,CORNER): the engine's Liberty, written by the
+# lane's abstract script in the flow's environment, with the lanes and the
+# sensor at the same corner and the SDC without input drivers
+handoff_abstract = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+                     DESIGN_CONFIG=$(WGE_CONFIG) WORK_HOME=$(HANDOFF_WORK)/flow FLOW_VARIANT=base \
+                     NUM_CORES=$(HANDOFF_CORES) PYTHON_EXE=$(FLOW_PYTHON) WGE_ROOT=$(ROOT) WGE_BUILD=$(BUILD) LANE_ABSTRACT=$(HANDOFF_LANE_BUILD)/abstract \
+                     DONT_USE_CELLS='$(DONT_USE_PNR)' \
+                     TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(HANDOFF_LANE_BUILD)/abstract/wge_lane_typical.lib $(ROOT)/views/wge_sensor_typical.lib' \
+                     run RUN_SCRIPT=$(COMMON_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
+                     CORNERS=$(1) ABSTRACT_CORNER=$(1) ABSTRACT_ODB=$(HANDOFF_TOP_BUILD)/final.odb \
+                     ABSTRACT_DIR=$(HANDOFF_WORK)/abstract ABSTRACT_SDC=$(HANDOFF_SCRIPTS)/wge_views.sdc \
+                     ABSTRACT_CLOCKS=propagated ABSTRACT_SPEF=$(SIGNOFF_OUT)/wge/parasitics/$(call kit_corner,$(1)).spef \
+                     > $(HANDOFF_WORK)/abstract_$(1).log 2>&1 \
+                   && test -s $(HANDOFF_WORK)/abstract/wge_$(1).lib || { tail -30 $(HANDOFF_WORK)/abstract_$(1).log; exit 1; }
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER,NETLIST,SPEF_DIR,LIBS,RUN): one hand-off SDC
+handoff_sdc = FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+                HANDOFF_NETLIST=$(4) HANDOFF_SPEF=$(5)/$(call kit_corner,$(3)).spef HANDOFF_LIBS='$(6)' \
+                HANDOFF_RUN=$(7) HANDOFF_OUT=$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc \
+                sta -no_init -no_splash -threads $(HANDOFF_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_sdc.tcl \
+                > $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log 2>&1 \
+              || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log; exit 1; }
+
+# $(call handoff_budgets,VIEW,CORNER,VARIABLES): the lane's port groups
+handoff_budgets = FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) BUDGET_VIEW=$(1) BUDGET_CORNER=$(2) BUDGET_LANE_DIR=$(HANDOFF)/wge_lane \
+                    BUDGET_OUT=$(HANDOFF)/timing/lane_budgets_$(1)_$(2).txt $(3) \
+                    sta -no_init -no_splash -threads $(HANDOFF_CORES) -exit $(HANDOFF_SCRIPTS)/lane_budgets.tcl \
+                    > $(HANDOFF_WORK)/budgets_$(1)_$(2).log 2>&1 \
+                  || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/budgets_$(1)_$(2).log; exit 1; }
+
+# Reports of make flat-sta
+FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_WORK)/flat_sta.$(mode).$(corner).log \
+                 $(foreach check,setup hold,$(CHECKS_WORK)/flat_sta/$(mode)_$(corner)_$(check).txt \
+                   $(CHECKS_WORK)/flat_sta/$(mode)_$(corner)_$(check)_lanes.txt)))
+
+.PHONY: handoff handoff-collect handoff-demo
 
 handoff: signoff
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/wge $(HANDOFF)/wge_lane $(HANDOFF)/wge_sensor $(HANDOFF)/sdc
-	cp $(BUILD)/wge/final.gds $(HANDOFF)/wge/wge.gds
-	cp $(SIGNOFF_OUT)/wge/layout/final.v $(HANDOFF)/wge/wge.v
-	cp $(SIGNOFF_OUT)/wge/parasitics/*.spef $(HANDOFF)/wge/
-	cp $(BUILD)/wge_lane/final.gds $(HANDOFF)/wge_lane/wge_lane.gds
-	cp $(LANE_VIEW_FILES) $(HANDOFF)/wge_lane/
-	cp $(SIGNOFF_OUT)/wge_lane/layout/final.v $(HANDOFF)/wge_lane/wge_lane.v
-	cp $(SIGNOFF_OUT)/wge_lane/parasitics/*.spef $(HANDOFF)/wge_lane/
-	cp views/wge_sensor.lef views/wge_sensor_*.lib views/wge_sensor.sv $(HANDOFF)/wge_sensor/
-	cp sdc/*.sdc sdc/*.tcl $(HANDOFF)/sdc/
-	ls -R $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-collect
+
+handoff-collect:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/abstract $(addprefix $(HANDOFF)/,wge/sdc wge_lane/sdc wge_sensor timing/flat_sta)
+	touch $(HANDOFF)/origins.tsv
+	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/wge/report.json || { echo "$(SIGNOFF_OUT)/wge is not signed off"; exit 1; }
+	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/wge_lane/report.json || { echo "$(SIGNOFF_OUT)/wge_lane is not signed off"; exit 1; }
+	@echo "== engine: layout, netlist, parasitics, LEF and Liberty"
+	$(call handoff_copy,$(HANDOFF_TOP_BUILD)/final.gds,wge/wge.gds,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_COMMIT),make top-final)
+	$(call handoff_copy,$(SIGNOFF_OUT)/wge/layout/final.v,wge/wge.v,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_COMMIT),signoff run signoff/wge.toml)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_OUT)/wge/parasitics/$(call kit_corner,$(corner)).spef,wge/wge_$(corner).spef,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_COMMIT),signoff run signoff/wge.toml) &&) true
+	$(call handoff_copy,$(HANDOFF_TOP_BUILD)/bumps.txt,wge/wge_bumps.txt,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_COMMIT),make top-bumps)
+	LEF_ODB=$(HANDOFF_TOP_BUILD)/final.odb LEF_BUMPS=$(HANDOFF_TOP_BUILD)/bumps.txt LEF_OUT=$(HANDOFF)/wge/wge.lef \
+	  LEF_PINS=$(HANDOFF)/wge/wge_pins.txt openroad -no_init -no_splash -threads $(HANDOFF_CORES) -exit \
+	  $(HANDOFF_SCRIPTS)/engine_lef.tcl > $(HANDOFF_WORK)/engine_lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/engine_lef.log; exit 1; }
+	grep '^PASS\|^FAIL\|^NOTE' $(HANDOFF_WORK)/engine_lef.log
+	$(call handoff_made,wge/wge.lef,build/wge/final.odb,$(HANDOFF_TOP_RUN),scripts/handoff/engine_lef.tcl)
+	$(call handoff_made,wge/wge_pins.txt,build/wge/final.odb,$(HANDOFF_TOP_RUN),scripts/handoff/engine_lef.tcl)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_abstract,$(corner)) \
+	  && cp $(HANDOFF_WORK)/abstract/wge_$(corner).lib $(HANDOFF)/wge/ \
+	  && $(call handoff_made,wge/wge_$(corner).lib,build/wge/final.odb,$(HANDOFF_TOP_RUN),flow/common/abstract.tcl with scripts/handoff/wge_views.sdc) &&) true
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/gds_tree.py $(HANDOFF)/wge/wge.gds > $(HANDOFF)/wge/wge_gds_cells.txt \
+	  || { grep '^FAIL' $(HANDOFF)/wge/wge_gds_cells.txt; exit 1; }
+	grep '^PASS\|^FAIL\|^NOTE' $(HANDOFF)/wge/wge_gds_cells.txt
+	$(call handoff_made,wge/wge_gds_cells.txt,build/wge/final.gds,$(HANDOFF_TOP_RUN),scripts/handoff/gds_tree.py)
+	@echo "== lane: layout, netlist, parasitics, LEF and Liberty"
+	$(call handoff_copy,$(HANDOFF_LANE_BUILD)/final.gds,wge_lane/wge_lane.gds,$(HANDOFF_LANE_RUN),$(HANDOFF_LANE_COMMIT),make lane-final)
+	$(call handoff_copy,$(SIGNOFF_OUT)/wge_lane/layout/final.v,wge_lane/wge_lane.v,$(HANDOFF_LANE_RUN),$(HANDOFF_LANE_COMMIT),signoff run signoff/wge_lane.toml)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(SIGNOFF_OUT)/wge_lane/parasitics/$(call kit_corner,$(corner)).spef,wge_lane/wge_lane_$(corner).spef,$(HANDOFF_LANE_RUN),$(HANDOFF_LANE_COMMIT),signoff run signoff/wge_lane.toml) &&) true
+	$(foreach view,$(addprefix $(HANDOFF_LANE_BUILD)/abstract/,$(notdir $(LANE_VIEW_FILES))),$(call handoff_copy,$(view),wge_lane/$(notdir $(view)),$(HANDOFF_LANE_RUN),$(HANDOFF_LANE_COMMIT),make lane-abstract) &&) true
+	@echo "== sensor views"
+	$(foreach view,wge_sensor.lef wge_sensor_slow.lib wge_sensor_typical.lib wge_sensor_fast.lib wge_sensor.sv wge_sensor_pkg.sv, \
+	  $(call handoff_copy,$(ROOT)/views/$(view),wge_sensor/$(view),none,repository,written from the converter figures) &&) true
+	python3 $(HANDOFF_SCRIPTS)/sensor_note.py --lef $(ROOT)/views/wge_sensor.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(ROOT)/views/wge_sensor_$(corner).lib) \
+	  --out $(HANDOFF)/wge_sensor/wge_sensor_basis.txt
+	$(call handoff_made,wge_sensor/wge_sensor_basis.txt,views/wge_sensor*,none,scripts/handoff/sensor_note.py)
+	@echo "== hand-off SDC, each level, mode and corner"
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_sdc,wge,$(mode),$(corner),$(SIGNOFF_OUT)/wge/layout/final.v,$(SIGNOFF_OUT)/wge/parasitics, \
+	    $(HANDOFF)/wge_sensor/wge_sensor_$(corner).lib $(HANDOFF)/wge_lane/wge_lane_$(corner).lib,$(HANDOFF_TOP_RUN)) \
+	  && $(call handoff_made,wge/sdc/wge_$(mode)_$(corner).sdc,sdc/wge_$(mode).sdc,$(HANDOFF_TOP_RUN),scripts/handoff/handoff_sdc.tcl) \
+	  && $(call handoff_sdc,wge_lane,$(mode),$(corner),$(SIGNOFF_OUT)/wge_lane/layout/final.v,$(SIGNOFF_OUT)/wge_lane/parasitics,,$(HANDOFF_LANE_RUN)) \
+	  && $(call handoff_made,wge_lane/sdc/wge_lane_$(mode)_$(corner).sdc,sdc/wge_lane_$(mode).sdc,$(HANDOFF_LANE_RUN),scripts/handoff/handoff_sdc.tcl) &&)) true
+	grep -h '^NOTE  arrival' $(HANDOFF_WORK)/sdc_*.log
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) python3 $(HANDOFF_SCRIPTS)/check_sdc.py --handoff $(HANDOFF) \
+	  --signoff $(SIGNOFF_OUT) --jobs $(HANDOFF_CORES) | tee $(HANDOFF)/timing/sdc_check.txt
+	$(call handoff_made,timing/sdc_check.txt,build/signoff/*/report.json,$(HANDOFF_TOP_RUN) and $(HANDOFF_LANE_RUN),scripts/handoff/check_sdc.py)
+	@echo "== flat timing and lane port budgets"
+	$(foreach report,$(FLAT_REPORTS),$(call handoff_copy,$(report),timing/flat_sta/$(notdir $(report)),make flat-sta on $(HANDOFF_TOP_RUN) and $(HANDOFF_LANE_RUN),$(HANDOFF_FLAT_COMMIT),scripts/flat_sta.tcl) &&) true
+	$(foreach corner,slow fast,$(call handoff_budgets,lane,$(corner)) \
+	  && $(call handoff_made,timing/lane_budgets_lane_$(corner).txt,build/signoff/wge_lane,$(HANDOFF_LANE_RUN),scripts/handoff/lane_budgets.tcl) \
+	  && $(call handoff_budgets,flat,$(corner),BUDGET_TOP_NETLIST=$(HANDOFF)/wge/wge.v BUDGET_TOP_SPEF=$(HANDOFF)/wge/wge_$(corner).spef) \
+	  && $(call handoff_made,timing/lane_budgets_flat_$(corner).txt,build/signoff,$(HANDOFF_TOP_RUN) and $(HANDOFF_LANE_RUN),scripts/handoff/lane_budgets.tcl) &&) true
+	cat $(HANDOFF)/timing/lane_budgets_*.txt
+	@echo "== manifest"
+	python3 $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF) --root $(ROOT) \
+	  --report $(SIGNOFF_OUT)/wge/report.json --report $(SIGNOFF_OUT)/wge_lane/report.json \
+	  --moved build/wge=$(HANDOFF_TOP_BUILD:$(ROOT)/%=%) --moved build/wge_lane=$(HANDOFF_LANE_BUILD:$(ROOT)/%=%)
+
+# Each hand-off check on a bad input, after handoff-collect; each must fail.
+# The SDC check gets the
+# engine's functional SDC at SS with the drain port's ready input 20 ps
+# later, the GDS listing the lane's GDS, the LEF writer the lane's database
+# (no notch), the sensor note a slow view with DONE at 13 ns, and the
+# manifest an origin without its file.
+HANDOFF_DEMO := $(HANDOFF_WORK)/demo
+
+# $(call handoff_must_fail,NAME,COMMAND)
+handoff_must_fail = if ( $(2) ) > $(HANDOFF_DEMO)/$(1).log 2>&1; then \
+                      echo "DEMO  $(1): the check passed"; exit 1; \
+                    else echo "DEMO  $(1): failed as it should"; grep '^FAIL' $(HANDOFF_DEMO)/$(1).log | head -4; fi
+
+handoff-demo:
+	rm -rf $(HANDOFF_DEMO) && mkdir -p $(HANDOFF_DEMO)/manifest
+	cp $(HANDOFF)/wge/sdc/wge_func_slow.sdc $(HANDOFF_DEMO)/wge_func_slow_late_ready.sdc
+	echo 'set_input_delay -clock clk -max [expr {$$operand_in + $$clk_outside_late + 20}] [get_ports drn_ready]' \
+	  >> $(HANDOFF_DEMO)/wge_func_slow_late_ready.sdc
+	@$(call handoff_must_fail,check_sdc,FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) \
+	  python3 $(HANDOFF_SCRIPTS)/check_sdc.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) \
+	  --case wge/func/slow --sdc $(HANDOFF_DEMO)/wge_func_slow_late_ready.sdc)
+	@$(call handoff_must_fail,gds_tree,$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/gds_tree.py $(HANDOFF)/wge_lane/wge_lane.gds)
+	@$(call handoff_must_fail,engine_lef,LEF_ODB=$(HANDOFF_LANE_BUILD)/final.odb LEF_BUMPS=$(HANDOFF_TOP_BUILD)/bumps.txt \
+	  LEF_OUT=$(HANDOFF_DEMO)/lane.lef LEF_PINS=$(HANDOFF_DEMO)/lane_pins.txt \
+	  openroad -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/engine_lef.tcl)
+	sed 's/values ("14000")/values ("13000")/' $(ROOT)/views/wge_sensor_slow.lib > $(HANDOFF_DEMO)/wge_sensor_slow.lib
+	@$(call handoff_must_fail,sensor_note,python3 $(HANDOFF_SCRIPTS)/sensor_note.py --lef $(ROOT)/views/wge_sensor.lef \
+	  --lib slow=$(HANDOFF_DEMO)/wge_sensor_slow.lib --out $(HANDOFF_DEMO)/sensor_note.txt)
+	printf 'missing.lef\tviews/wge_sensor.lef\tnone\trepository\tdemo\n' > $(HANDOFF_DEMO)/manifest/origins.tsv
+	@$(call handoff_must_fail,manifest,python3 $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_DEMO)/manifest --root $(ROOT))

@@ -17,156 +17,274 @@ the hardened lane ``wge_lane``, the shared top logic and the analog team's
 ``wge_sensor`` macro. The same block ships unchanged in each of the four
 cores.
 
-The ports, registers and reset are specified in the Briarwood-WGE interface
+Both levels are signed off: the lane on lane-route-3 (commit 00b32aa) and
+the block on top-route-6 (commit e0fb1bf), each with SIGNOFF PASS. The
+ports, registers and reset are specified in the Briarwood-WGE interface
 specification. The floorplan, clocking and power are in the Briarwood-WGE
 design specification, which these notes cite by section.
 
 2. Deliverables
 ===============
 
-Every view is written by ``make`` into ``build/`` from a clean checkout. The
-views, the targets that write them and their state are listed below.
+``make handoff`` signs off both levels from the checkout and then collects
+the views. ``make handoff-collect`` collects them from the build as it
+stands and rebuilds nothing. It writes into ``build/handoff`` unless
+``HANDOFF=folder`` is given, and stops if either sign-off report does not
+say PASS. It reads the layouts from ``build/wge`` and ``build/wge_lane``,
+or from the folders that ``HANDOFF_TOP_BUILD`` and ``HANDOFF_LANE_BUILD``
+name where a signed-off build was kept apart. The folder holds the files
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 34 20
+   :widths: 30 44 26
 
-   * - View
-     - Target
-     - File
-     - State
-   * - lane GDS
-     - ``make lane-final``
-     - ``build/wge_lane/final.gds``
-     - built, signed off
-   * - lane netlist and parasitics
-     - ``make lane-final``
-     - ``build/wge_lane/final.v``, ``build/wge_lane/final.spef``
-     - built
-   * - lane LEF and Liberty
-     - ``make lane-abstract``
-     - ``build/wge_lane/abstract/wge_lane.lef``,
-       ``wge_lane_slow.lib``, ``wge_lane_typical.lib``,
-       ``wge_lane_fast.lib``
-     - written from the final lane database, one corner a session
-   * - engine GDS, netlist and SPEF
-     - ``make top``, ``make handoff``
-     - ``build/wge/final.gds``, ``build/wge/final.odb``; ``build/handoff/wge/``
-     - built, signed off
-   * - engine LEF and Liberty
-     - none yet
-     - none
-     - not written
-   * - placed engine and picture
-     - ``make top``
-     - ``build/wge/placed.odb``, ``doc/images/wge_placed.png``
-     - built
-   * - bump list
-     - ``make top-bumps``
-     - ``build/wge/bumps.txt``, feed points in ``build/wge/bumps.toml``
-     - built
-   * - constraints, engine
-     - in the repository
-     - ``sdc/wge_func.sdc``, ``sdc/wge_shift.sdc``, both with
-       ``sdc/wge_common.tcl``
-     - written
-   * - constraints, lane
-     - in the repository
-     - ``sdc/wge_lane_func.sdc``, ``sdc/wge_lane_shift.sdc``, both with
-       ``sdc/wge_lane_common.tcl``
-     - written
-   * - sensor views
-     - in the repository
-     - ``views/wge_sensor.lef``, ``views/wge_sensor_slow.lib``,
-       ``_typical.lib``, ``_fast.lib``, ``views/wge_sensor.sv``
-     - written from the converter's figures
-   * - per-corner netlist and parasitics for flat timing
-     - ``signoff run``
-     - ``build/signoff/LEVEL/layout/final.v``,
-       ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``
-     - written by each full sign-off run
+   * - File
+     - Content
+     - Source
+   * - ``wge/wge.gds``
+     - the block's layout, one top cell ``wge``
+     - top-route-6
+   * - ``wge/wge.lef``
+     - the block's abstract (section 3)
+     - written from top-route-6's final database
+   * - ``wge/wge_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the block's timing model, one corner a session
+     - written from top-route-6's final database and parasitics
+   * - ``wge/wge.v``, ``wge/wge_slow.spef``, ``_typical``, ``_fast``
+     - netlist and parasitics as timed by sign-off
+     - sign-off run of top-route-6
+   * - ``wge/sdc/wge_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) and corner (section 9)
+     - generated on top-route-6
+   * - ``wge/wge_bumps.txt``, ``wge/wge_pins.txt``
+     - bump pads and pin list
+     - top-route-6
+   * - ``wge/wge_gds_cells.txt``
+     - cell tree of the GDS, read once with KLayout
+     - ``scripts/handoff/gds_tree.py``
+   * - ``wge_lane/``
+     - the lane's GDS, LEF, Liberty, netlist, parasitics and SDC
+     - lane-route-3
+   * - ``wge_sensor/``
+     - the sensor's LEF, Liberty, model and ``wge_sensor_basis.txt``
+     - the repository's ``views/``
+   * - ``timing/flat_sta/``
+     - flat timing reports and logs across both levels
+     - ``make flat-sta`` on top-route-6 and lane-route-3
+   * - ``timing/sdc_check.txt``, ``timing/lane_budgets_*.txt``
+     - the SDC check (section 9) and the lane budgets (interface
+       specification, section 9.5)
+     - ``make handoff-collect``
+   * - ``MANIFEST.tsv``
+     - size, sha256, run and commit of every file above
+     - ``scripts/handoff/manifest.py``
 
-The sensor macro comes without layout. Its GDS is the analog team's. The
-register files are the kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64``,
-which have LEF and a typical Liberty view but no layout, so the lane's GDS
-holds them as empty cells.
+The manifest compares each copied view that a sign-off run lists among its
+inputs with the checksum that the run recorded, so a build changed after
+sign-off fails the collection. ``make handoff-demo`` shows each check of
+the collection failing on a bad input. The GDS holds the lanes' layout and an empty
+``wge_sensor`` cell, once, for the analog team's layout. The register files
+inside the lanes (``fakeregfile_128x64``, ``fakeregfile_64x64``) have no
+layout in the kit and are empty cells too. On top-route-6 the cell tree has
+251 cells below ``wge``, with 8 placements of ``wge_lane``.
 
-3. Outline, pins and layers
-===========================
+3. Outline, notch and keep-outs
+===============================
 
-The block's outline and the lanes' positions are given in the design
-specification, sections 6.3 and 6.4. Its pins lie on four stretches of its
-edge:
+The outline's corners are (172.638, 0), (517.914, 0), (517.914, 252.720),
+(0, 252.720), (0, 126.360) and (172.638, 126.360) um. The GDS's bounding box
+is the full 517.914 x 252.720 um rectangle, and nothing of the block lies
+in the notch.
 
-* ``opd_*`` on the notch's right edge, on M4, facing the local memory;
-* ``clk`` and ``rst_n`` on the same edge at the inner corner, on M4;
-* ``drn_*`` on the notch's top edge towards the inner corner, on M5;
-* ``rp_*`` and ``thr_req`` on the top edge (the long edge opposite the
-  notch) at the register channel, on M5;
-* ``scan_*`` and ``test_mode`` on the left edge where the spine meets it, on
-  M4.
+The LEF gives ``SIZE 517.914 BY 252.720`` and obstructs M1 to M9 and the
+cut layers V1 to V8 over the L, as two rectangles. The notch is free on
+every layer. V9 and the pad layer are free over the whole block, so that
+the core's bumps land on the block's supply pins. The kit's technology LEF
+has no overlap layer, so the L is given by these obstructions alone. No
+signal of the core may cross the block on M1 to M9.
 
-The exact stretches are in the design specification, section 6.6. The block
-routes signals on M2 to M7, and its power mesh and bump pads take M8 and M9
-over the whole outline. Inside the block the sensor is kept free of signal
-routing on M1 to M5 and of cells within 4 um.
+Inside the block, the sensor (24 x 30 um, at (296.784, 149.800) um) has a
+4 um halo free of cells and an obstruction on M1 to M5. These concern the
+block only. The block asks for no keep-out outside its outline. Spacing
+between its edge shapes and the core's cells was not checked.
 
-4. Power
-========
+4. Pins
+=======
 
-The block has two supplies, listed below. Both are 0.7 V.
+The 615 signal pins lie on four stretches of the outline. Each bus is in
+ascending bit order along its edge, bit 0 at the lower coordinate. The
+stretches on top-route-6 are listed below, in um along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 8 20 22
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+     - Order
+   * - ``opd_data[255:0]``, ``opd_valid``, ``opd_last``, ``opd_ready``,
+       ``clk``, ``rst_n``
+     - notch's right edge, x = 172.638
+     - M4
+     - y = 2.220 to 121.116
+     - data upwards, then valid, last, ready, ``clk`` at 112.428,
+       ``rst_n`` at 121.116
+   * - ``drn_data[255:0]``, ``drn_valid``, ``drn_last``, ``drn_ready``
+     - notch's top edge, y = 126.360
+     - M5
+     - x = 96.156 to 170.508
+     - data rightwards at a 0.24 um pitch, then valid, last, ready
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - left edge, x = 0
+     - M4
+     - y = 127.884 to 144.300
+     - in this order, upwards
+   * - ``rp_clk``, ``rp_req``, ``rp_we``, ``rp_addr[7:0]``,
+       ``rp_wdata[31:0]``, ``rp_ack``, ``rp_rdata[31:0]``, ``thr_req``
+     - top edge, y = 252.720
+     - M5
+     - x = 292.524 to 325.836
+     - in this order, rightwards
+
+``wge/wge_pins.txt`` lists every pin with its edge, layer and position. The
+block routes signals on M2 to M7. Its power mesh and bump pads take M8 and
+M9 over the whole L.
+
+5. Power and bumps
+==================
+
+5.1 Rails and bumps
+-------------------
+
+The block has two supplies, both 0.7 V, listed below.
 
 ==================  =============================================  ==============================
 Rail                Reaches                                        Bumps
 ==================  =============================================  ==============================
-``VDD``, ``VSS``    every standard cell, lane and register file    16 um pads on M9 on the
-                                                                   lattice of the design
-                                                                   specification, section 5.3
-``VDD_SNS``,        the sensor's ``VDDA`` and ``VSSA`` only        two dedicated pads in the
-``VSS_SNS``                                                        register channel
+``VDD``, ``VSS``    every standard cell, lane and register file    38 and 34 pads of 16 um on M9
+``VDD_SNS``,        the sensor's ``VDDA`` and ``VSSA`` only        one pad each, at (300, 175)
+``VSS_SNS``                                                        and (300, 225) um
 ==================  =============================================  ==============================
 
-The sensor rail must be fed from its own package supply and joined to
-nothing else on the chip. The pad positions come from the rule in the
-design specification, section 5.3, and the flow writes them to
-``build/wge/bumps.txt``. The block's static drop limits (3% on the core rail,
-shared between lane and top, and 2% on the sensor rail) count from the bump
-pads to the cells. The chip's drop ahead of the pads is outside them. Macro
-powers are taken as in the design specification, section 5.2.
+``VDD`` pads lie at (25 + 50i, 25 + 50j) um and ``VSS`` pads at
+(50 + 50i, 50 + 50j) um from the block's origin, wherever the pad lies
+inside the outline (design specification, section 5.3). The sensor's two
+pads take free points of the combined 25 um lattice inside the register
+channel. ``wge/wge_bumps.txt`` lists every pad centre. In the LEF each
+supply pin is the M9 strap metal under its pads: 114 shapes for ``VDD``,
+102 for ``VSS`` and 4 each for ``VDD_SNS`` and ``VSS_SNS``.
 
-5. Clocks and resets
-====================
+The sensor rail runs from its two pads on M6 and M7 inside the register
+channel to the sensor alone, and must be fed from its own package supply
+and joined to nothing else on the chip. Sign-off's grid and LVS checks pass
+on top-route-6 with this rail apart.
+
+5.2 Power by mode
+-----------------
+
+Power comes from the workload run of the top bench (``test=workload``, 50%
+density, functional mode) at the typical corner, on top-route-6. It is
+listed below.
+
+=====================================  ============  =====================================
+Part                                   Power         Source
+=====================================  ============  =====================================
+eight lanes                            413.3 mW      51.66 mW each, lane-route-3's own run
+sensor                                 0.1 mW        the requirements' figure
+top logic and clock tree               6.3 mW        top-route-6 (clock 3.7 mW)
+engine, ``func``                       419.7 mW      top-route-6
+engine, ``shift``                      not measured  no shift-mode activity was run
+=====================================  ============  =====================================
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The register files' power is only what their Liberty views
+state, so the lane's power is an estimate.
+
+5.3 Static IR drop
+------------------
+
+The 3% core limit counts from the bump pads to the cells and is shared
+between the levels (design specification, section 5.2). The measured drops
+are listed below.
+
+=================  ===========  ===========  ===========  ========================
+Rail               Lane         Top          Stacked      Run
+=================  ===========  ===========  ===========  ========================
+``VDD``            1.44%        1.36%        2.80%        lane-route-3, top-route-6
+``VSS``            1.42%        1.49%        2.92%        lane-route-3, top-route-6
+``VDD_SNS``                     0.04%                     top-route-6
+``VSS_SNS``                     0.49%                     top-route-6
+=================  ===========  ===========  ===========  ========================
+
+The stacked drops meet 3% and the sensor rail meets 2%. The top's own drop
+is above its 1.2% share (section 12). The chip's drop ahead of the pads is
+outside these figures.
+
+6. Clocks and port timing
+=========================
 
 ``clk`` runs at 937.5 MHz, the LPDDR5X-7500 CK rate shared with the memory
 controller. ``rp_clk`` runs at 100 MHz and is asynchronous to it. The block
-makes its sensor clock itself. In scan shift both clocks run at 100 MHz
-from one tester source. The port budgets count from the mean clock arrival
-at the block's registers, so the chip's tree must deliver ``clk`` and
-``rp_clk`` to the block's pins with the block's own insertion delay taken
-into account. The block's Liberty view, once written, carries it.
+makes its sensor clock itself (``clk``/32). In scan shift both clocks run
+at 100 MHz from one tester source.
 
-``rst_n`` is asynchronous and active low. Its minimum low time, with both
-clocks running, and the time from its release to ``opd_ready`` are given in
-the interface specification, section 2.3. A reset of one domain alone is
-allowed and leaves the block consistent.
+The port budgets count from the mean clock arrival at the block's
+registers. A core register that launches into or captures from the block's
+``clk`` ports is therefore expected to be clocked at the block's ``clk`` pin
+time plus the arrival below, and likewise for ``rp_clk``. The arrivals are
+sign-off's on top-route-6 (clocks check, registers on port paths).
 
-6. Register port
-================
+============  ==============  ==============  ==============
+Clock         SS              TT              FF
+============  ==============  ==============  ==============
+``clk``       531.0 ps        398.9 ps        324.0 ps
+``rp_clk``    140.3 ps        101.5 ps        80.4 ps
+============  ==============  ==============  ==============
 
-The register port is a four-phase request/acknowledge handshake on
-``rp_clk``, with an 8-bit byte address and 32-bit data. The master holds
-address and data until ``rp_ack`` rises, then lowers ``rp_req``, and starts
-the next request once ``rp_ack`` is low. A write is acknowledged only when it
-has reached the core clock domain, so a read that follows shows its effect.
-The register map and the outcome of every request that meets another are in
-the interface specification, sections 6 and 10.
+The ``clk`` registers on port paths lie within 44.9 ps of the mean at SS
+(limit 53.3 ps). The timing model's clock pins carry the tree's shortest
+and longest paths to its sinks, the lanes' clock pins included (``clk`` at
+SS 287.6 to 567.6 ps for a rising edge). The external delays are those of the interface
+specification, section 3.2: 430 ps on operand inputs and ``drn_ready``,
+480 ps on ``opd_ready`` and drain outputs, 530 ps on ``thr_req`` and 4.5 ns
+each way on the register port, with zero minimum delay. Each input is
+assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and each output to drive
+4 fF. The time left inside the block for each port is in the design
+specification, section 4.5. Setup is closed at SS (0.63 V, 100 C) and hold
+at SS and FF, with 32 ps setup and 10 ps hold uncertainty and 5% on-chip
+variation. ``rst_n`` and, in functional mode, the scan ports have no clock
+and are bounded to one core period.
 
-7. Scan
+The Liberty models were written without input drivers, one corner a
+session, with the clocks propagated and the lanes and sensor at the same
+corner, and with the scan enables free so that the scan arcs are kept.
+
+7. Reset
+========
+
+``rst_n`` is asynchronous and active low, and is synchronised into the
+``clk`` and ``rp_clk`` domains by two flip-flops each (interface
+specification, section 2.3). Its minimum low time is 40 ns, four ``rp_clk``
+periods, with both clocks running. No order between the clocks is needed,
+and both must run during reset.
+
+After ``rst_n`` falls, ``rp_ack`` is low from the fourth ``rp_clk`` edge and
+``opd_ready`` and ``drn_valid`` from the fourth ``clk`` edge, and the rest of
+the ``clk`` domain one edge later. After ``rst_n`` rises, the register port
+answers from the fifth ``rp_clk`` edge, and every lane clears its banks
+before ``opd_ready`` rises. The specification allows 150 ``clk`` cycles for
+this. Every top bench run, sign-off's on top-route-6 included, measured 138.
+A reset that reaches one domain alone leaves the block consistent.
+
+8. Scan
 =======
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
-each running through one lane's four chains. The modes are set by two
-ports.
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, each
+running through the top registers nearest lane k and then lane k's four
+chains (design specification, section 9). The modes are set by two ports.
 
 =========  ===========  =============  ==============================================
 Mode       ``scan_en``  ``test_mode``  Use
@@ -176,45 +294,120 @@ Mode       ``scan_en``  ``test_mode``  Use
                                        ``rp_clk``, clock gates held open
 =========  ===========  =============  ==============================================
 
-The longest chain holds 3829 registers. The chain lengths and the lockup
-latch between the ``rp_clk`` and ``clk`` registers are in the design
-specification, section 9. Every stage inverts, so a chain of odd length
-returns the pattern inverted. Only these two modes are constrained. The two
+Chain 4 is the longest with 3829 registers: 115 ``rp_clk`` registers, a
+lockup latch (``DLLx1``), 803 ``clk`` registers and lane 4's 2911. The other
+chains hold 3714 or 3715. One load takes 3829 shift cycles, 38.3 us. Every stage
+inverts, so a chain of odd length returns its pattern inverted. The two
 registers that drive the sensor's ``EN`` and ``SEL`` are not on any chain.
+The scan flush of every chain passes on the routed netlist of top-route-6
+(``scripts/scan_flush.sh``). Only shift is constrained. Capture is not.
 
-8. Timing at the ports
-======================
+9. Hand-off constraints
+=======================
 
-The input and output delays that the block assumes outside it are in the
-interface specification, section 3.2, and the time left inside the block for
-each port is in the design specification, section 4.5. Each input is
-assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and each output to drive
-4 fF. Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and
-FF, with 32 ps setup and 10 ps hold uncertainty and 5% on-chip variation.
-The constraints name every timing exception with its reason (design
-specification, section 4.7). ``rst_n`` and, in functional mode, the scan
-ports have no clock and are bounded to one core period.
+The repository's constraints take the mean clock arrival from a procedure of
+the sign-off installation, which picks a reference register at each corner.
+The hand-off SDC (``wge/sdc``, ``wge_lane/sdc``) is one file for each level,
+mode and corner, with the shared constraints copied in and each arrival
+written as a number, early and late, measured on the signed-off netlist and
+parasitics. An input delay is the budget plus the arrival, and an output
+delay the budget less it. The timer uses the late arrival for ``-max`` and
+the early one for ``-min``. Each file ends with propagated clocks and
+on-chip-variation analysis, and reads in OpenSTA with the kit's Liberty of
+its corner and the hand-off views alone.
 
-9. Open items
-=============
+The check reads each file alone on the hand-off netlist, parasitics and
+views, with recovery, removal and gated-clock checks on, and compares its
+worst slack with sign-off's report. Sign-off's total negative slack is zero
+wherever its worst slack is met. The results of ``make handoff-collect``
+are listed below, in ps.
 
-Both levels pass their full sign-off runs (the lane on lane-route-3, the
-engine on top-route-6). The items below are open.
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+Level, mode, corner          Setup WNS   Sign-off    Setup TNS   Hold WNS    Sign-off    Hold TNS
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+``wge`` func SS              13.554      13.430      0           17.346      17.346      0
+``wge`` func TT              176.516     175.884     0           12.385      12.385      0
+``wge`` func FF              264.762     264.604     0           3.728       3.728       0
+``wge`` shift SS             843.262     843.262     0           17.346      17.346      0
+``wge`` shift TT             902.894     902.894     0           12.385      12.385      0
+``wge`` shift FF             937.346     937.346     0           3.728       3.728       0
+``wge_lane`` func SS         6.543       6.531       0           32.299      32.299      0
+``wge_lane`` func TT         75.579      75.579      0           21.096      21.096      0
+``wge_lane`` func FF         113.650     113.650     0           6.782       6.782       0
+``wge_lane`` shift SS        5739.942    5739.930    0           32.299      32.299      0
+``wge_lane`` shift TT        5808.978    5808.978    0           21.096      21.096      0
+``wge_lane`` shift FF        5847.050    5847.050    0           6.782       6.782       0
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
 
-* No ``make`` target writes the engine's LEF and Liberty views.
-* The engine's own static drop (1.36% on ``VDD``, 1.49% on ``VSS``) is
-  above its 1.2% share of the core budget. With the lane's drop added, the
-  worst points stay under the 3% limit (2.80% and 2.92%).
-* The mutation runs leave some faults alive, among them faults of the
-  lane's hazard compare (listed in the README).
-* The constraints take the mean clock arrival from a procedure of the
-  sign-off installation. A hand-off SDC that holds these arrivals as numbers
-  is not written yet.
-* The register files have no layout in the kit, and their timing rests on a
-  typical-only view derated by 10%, so lane timing figures are estimates.
+The largest difference, 0.63 ps, comes from the reference register, which
+this session and sign-off's pick among registers equally near the mean.
+``make handoff-demo`` adds 20 ps to the ``drn_ready`` input delay of
+``wge_func_slow.sdc`` and shows the check failing on it.
+
+OpenSTA stops every gated clock in ``shift`` mode when it reads the kit's
+sequential Liberty as it is: with ``SE`` held at 1, the condition
+``when : "(ENA) + (!ENA * SE)"`` on the clock gates' falling ``CLK`` to
+``GCLK`` arc disables the gate's clock arcs. Sign-off removes that condition
+from its copies of the kit's views, and so do the hand-off scripts
+(``scripts/handoff/kit_liberty.tcl``). Timing ``shift`` mode with the kit's
+views unchanged leaves most registers unclocked.
+
+10. Lane views and budgets
+==========================
+
+The lane's LEF, Liberty, GDS, netlist, parasitics and constraints are
+delivered for timing the block flat. Its port budgets and their measured
+slack, alone and flat, are in the interface specification, section 9.5.
+A flat run reads each level's netlist, links ``wge``, and reads the lane's
+parasitics once for each instance under its path.
+
+11. Figures that rest on estimates
+==================================
+
+The figures below rest on models or samples rather than on a full check.
+
+* The register files have a typical Liberty view only, derated by 10% in
+  every corner. The lane's timing, the flat timing and the lane budgets are
+  estimates for that reason.
+* The sensor's arcs are bounds of the converter (``DONE`` 14 ns and
+  ``CODE`` 12 ns after the falling ``CLK`` edge) that stand in all three
+  views and are derated by 10%. ``wge_sensor/wge_sensor_basis.txt`` lists
+  each figure of its views with its source, the requirements' converter
+  figures or the project's own assumption (the rising-edge arcs of 100, 60
+  and 35 ps and the 1.0 ns and 0.5 ns window on ``EN`` and ``SEL``).
+* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-6 and
+  36 of the lane's 110 on lane-route-3. Markers in rules that stock blocks
+  break too (606,452 in 18 rules on the block, 7,504 in 14 on the lane)
+  were not judged.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and traced the lanes and the sensor
+  to their pins only at the block's level.
+* Power comes from zero-delay activity, with the register files' and the
+  sensor's power as their views and the requirements state it.
+
+12. Open items
+==============
+
+Both levels pass their full sign-off runs. The items below are open.
+
+* The block's own static drop is 1.36% on ``VDD`` and 1.49% on ``VSS``,
+  above its 1.2% share (top-route-6). With the lane's 1.44% and 1.42%
+  (lane-route-3) added, the worst points stay under 3% (2.80% and 2.92%).
+* The flat timing reports of ``shift`` mode come from the kit's sequential
+  views as they are (section 9), so they time only the registers that no
+  clock gate drives: 504 of the top's ``clk`` register pins and 1632 of the
+  lanes', against 6426 and 23288 in ``func`` (top-route-6). Their shift hold
+  figures (37.8 ps at SS, 12.4 ps at FF) are not those of the whole block.
+  Sign-off's ``shift`` figures, 17.3 ps at SS and 3.7 ps at FF, cover every
+  register but time the lanes by their model.
+* Shift-mode power was not measured.
+* Three lane mutants survive the benches (lane: 29 of 30 and 18 of 20,
+  after commit e705fb3), listed in the README.
 * The lane bench checks that at most 8 drain words follow a fall of
   ``ldr_ready``. The lane's own bound of 4 is not checked by a bench.
 * The reset run does not apply a pulse shorter than the minimum, and does not
   reset one domain alone at each point of a crossing. The sensor run enables
   the sensor at 34 points of the divider period without showing that each
   phase is hit.
+* The sensor's layout is the analog team's and is not in the GDS. Its
+  views rest on the figures listed in section 11.

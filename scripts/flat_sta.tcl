@@ -40,16 +40,12 @@ switch $corner {
   fast    { set kit_corner FF; set view fast }
   default { cannot_run $title "unknown corner $corner (slow or fast)" }
 }
-set nldm [required_env $title FLOW_HOME]/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach library [lsort [glob -nocomplain $nldm/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]] {
-    read_liberty $library
-  }
-}
 
-# The register files have a typical view only, which stands in every corner
-read_liberty $nldm/fakeregfile_128x64.lib
-read_liberty $nldm/fakeregfile_64x64.lib
+# The kit's views, with the clock gates' sequential views copied without
+# the condition that drops their clock arc under a constant SE (shift mode);
+# the register files have a typical view only, which stands in every corner
+source [file join [file dirname [info script]] handoff kit_liberty.tcl]
+read_kit_liberty $title $corner
 read_liberty [required_file $title [file join $root views wge_sensor_$view.lib]]
 
 # ============================================================================

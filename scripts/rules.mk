@@ -5,18 +5,22 @@
 # ROOT, BUILD and FLOW_HOME. Every check prints PASS, FAIL and NOTE lines,
 # ends with 'N passed, N failed' and exits non-zero on any failure.
 #   checks-ci   floorplan and scan targets of the placed levels, SLVT share,
-#               channel widths and the four-state reset run
-#   checks      the above, scan flush of both levels, IR shares and flat
-#               timing, after the sign-off runs of both levels
+#               channel widths, bump feed points and the four-state reset run
+#   checks      the same on the final layouts, then scan flush of both
+#               levels, IR shares and flat timing; the root Makefile runs the
+#               sign-off of both levels first
 #   check-demos each check on its failing input; passes when all of them fail
 # The checks read the databases as they are, so the flow and sign-off targets
 # run first; a missing database fails the check.
 
-CHECKS_WORK    := $(BUILD)/checks
-CHECKS_THREADS ?= 2
-CHECK_LANE_ODB ?= $(BUILD)/wge_lane/placed.odb
-CHECK_TOP_ODB  ?= $(BUILD)/wge/placed.odb
-SIGNOFF_OUT    ?= $(BUILD)/signoff
+CHECKS_WORK         := $(BUILD)/checks
+CHECKS_THREADS      ?= 2
+CHECK_LANE_ODB      ?= $(BUILD)/wge_lane/placed.odb
+CHECK_TOP_ODB       ?= $(BUILD)/wge/placed.odb
+CHECK_LANE_FINAL    ?= $(BUILD)/wge_lane/final.odb
+CHECK_TOP_FINAL     ?= $(BUILD)/wge/final.odb
+CHECK_FLOORPLAN_ODB ?= $(BUILD)/wge/floorplan.odb
+SIGNOFF_OUT         ?= $(BUILD)/signoff
 
 # prestitch while the top's scan registers are not yet in its chains
 CHECK_TOP_STAGE ?=
@@ -27,18 +31,21 @@ sta_check      = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 check_log      = 2>&1 | tee $(CHECKS_WORK)/$(1).log
 
 .PHONY: checks checks-ci check-floorplan check-floorplan-lane check-floorplan-top \
-        slvt-share channel-widths ir-shares four-state scan-flush scan-flush-lane \
+        slvt-share channel-widths check-bumps ir-shares four-state scan-flush scan-flush-lane \
         scan-flush-top flat-sta flat-sta-netlists flat-sta-placed check-demos
 
-checks-ci: check-floorplan slvt-share channel-widths four-state
+checks-ci: check-floorplan slvt-share channel-widths check-bumps four-state
 
-checks: checks-ci scan-flush ir-shares flat-sta
+# The layout checks of checks-ci again, on the final layouts
+checks: CHECK_LANE_ODB = $(CHECK_LANE_FINAL)
+checks: CHECK_TOP_ODB  = $(CHECK_TOP_FINAL)
+checks: check-floorplan slvt-share channel-widths check-bumps four-state scan-flush ir-shares flat-sta
 
 $(CHECKS_WORK):
 	mkdir -p $@
 
 # ----------------------------------------------------------------------------
-# Floorplan, pins, layers and scan chains of the placed levels
+# Floorplan, pins, layers and scan chains of each level
 # ----------------------------------------------------------------------------
 check-floorplan: check-floorplan-lane check-floorplan-top
 
@@ -66,6 +73,13 @@ channel-widths: | $(CHECKS_WORK)
 	  $(openroad_check) $(ROOT)/scripts/channel_widths.tcl $(call check_log,channel_widths)
 
 # ----------------------------------------------------------------------------
+# Bump feed points: the committed copy against the top's floorplan
+# ----------------------------------------------------------------------------
+check-bumps: | $(CHECKS_WORK)
+	set -o pipefail; $(ROOT)/scripts/check_bumps.sh $(CHECK_FLOORPLAN_ODB) $(ROOT)/signoff/wge_bumps.toml \
+	  $(CHECKS_WORK)/bumps $(call check_log,bumps)
+
+# ----------------------------------------------------------------------------
 # Static IR drop shares, from the sign-off reports of both levels
 # ----------------------------------------------------------------------------
 ir-shares: | $(CHECKS_WORK)
@@ -76,7 +90,7 @@ ir-shares: | $(CHECKS_WORK)
 # Four-state reset run of the top RTL
 # ----------------------------------------------------------------------------
 four-state: | $(CHECKS_WORK)
-	set -o pipefail; $(ROOT)/scripts/four_state.sh $(call check_log,four_state)
+	set -o pipefail; FOUR_STATE_WORK=$(CHECKS_WORK)/four_state $(ROOT)/scripts/four_state.sh $(call check_log,four_state)
 
 # ----------------------------------------------------------------------------
 # Scan flush through every chain; the top reuses the lane's netlist
@@ -84,11 +98,11 @@ four-state: | $(CHECKS_WORK)
 scan-flush: scan-flush-lane scan-flush-top
 
 scan-flush-lane: | $(CHECKS_WORK)
-	set -o pipefail; SCAN_ODB=$(CHECK_LANE_ODB) FLOW_HOME=$(FLOW_HOME) \
+	set -o pipefail; SCAN_ODB=$(CHECK_LANE_ODB) SCAN_FLUSH_WORK=$(CHECKS_WORK)/scan_flush FLOW_HOME=$(FLOW_HOME) \
 	  $(ROOT)/scripts/scan_flush.sh wge_lane $(call check_log,scan_flush_lane)
 
 scan-flush-top: scan-flush-lane | $(CHECKS_WORK)
-	set -o pipefail; SCAN_ODB=$(CHECK_TOP_ODB) FLOW_HOME=$(FLOW_HOME) \
+	set -o pipefail; SCAN_ODB=$(CHECK_TOP_ODB) SCAN_FLUSH_WORK=$(CHECKS_WORK)/scan_flush FLOW_HOME=$(FLOW_HOME) \
 	  $(ROOT)/scripts/scan_flush.sh wge $(call check_log,scan_flush_top)
 
 # ----------------------------------------------------------------------------
@@ -103,7 +117,7 @@ define flat_sta
 	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_TOP_NETLIST=$(1) FLAT_LANE_NETLIST=$(2) \
 	    FLAT_TOP_SPEF=$(3)/parasitics/$$kit_corner.spef FLAT_LANE_SPEF=$(4)/parasitics/$$kit_corner.spef \
-	    FLAT_REPORT_DIR=$(CHECKS_WORK)/$(6) $(5) \
+	    FLAT_REPORT_DIR=$(CHECKS_WORK)/$(6) KIT_LIBERTY_DIR=$(CHECKS_WORK)/liberty $(5) \
 	      $(sta_check) $(ROOT)/scripts/flat_sta.tcl > $(CHECKS_WORK)/$(6).$$mode.$$corner.log 2>&1 || status=1; \
 	    grep '^PASS\|^FAIL\|^NOTE\|passed,' $(CHECKS_WORK)/$(6).$$mode.$$corner.log; \
 	  done; \
@@ -134,7 +148,8 @@ flat-sta-placed: flat-sta-netlists
 # Failing inputs
 # ----------------------------------------------------------------------------
 # Each line runs a check on a faulty input from tests/cases (or a faulty
-# copy made from it in $(CHECKS_WORK)/cases) and stops unless it fails.
+# copy of it or of a project file, made in $(CHECKS_WORK)/cases) and stops
+# unless it fails.
 DEMOS := $(CHECKS_WORK)/cases
 
 # $(call must_fail,NAME,COMMAND)
@@ -158,6 +173,8 @@ check-demos: flat-sta-netlists
 	  $(openroad_check) $(ROOT)/scripts/channel_widths.tcl)
 	@$(call must_fail,slvt_share,CHECK_DESIGNS=$(ROOT)/tests/cases/slvt_share/slvt_heavy.v \
 	  $(openroad_check) $(ROOT)/scripts/slvt_share.tcl)
+	@sed '0,/"M9", [0-9.]*, [0-9.]*/s//"M9", 1.000, 1.000/' $(ROOT)/signoff/wge_bumps.toml > $(DEMOS)/wge_bumps_moved.toml
+	@$(call must_fail,bumps,$(ROOT)/scripts/check_bumps.sh $(CHECK_FLOORPLAN_ODB) $(DEMOS)/wge_bumps_moved.toml $(DEMOS)/bumps)
 	@$(call must_fail,ir_shares,python3 $(ROOT)/scripts/ir_shares.py \
 	  --lane $(ROOT)/tests/cases/ir_shares/wge_lane_report.json --top $(ROOT)/tests/cases/ir_shares/wge_report.json)
 	@rm -rf $(DEMOS)/rtl && cp -r $(ROOT)/rtl $(DEMOS)/rtl \
@@ -171,5 +188,12 @@ check-demos: flat-sta-netlists
 	     $(ROOT)/scripts/scan_flush.sh wge_lane $(DEMOS)/broken_lane.v)
 	@$(call must_fail,flat_sta,FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow \
 	  FLAT_TOP_NETLIST=$(FLAT_PLACED)/wge.v FLAT_LANE_NETLIST=$(FLAT_PLACED)/wge_lane.v \
-	  FLAT_TOP_SPEF=$(DEMOS)/missing.spef FLAT_LANE_SPEF=$(DEMOS)/missing.spef FLAT_REPORT_DIR=$(DEMOS)/flat_sta \
+	  FLAT_TOP_SPEF=$(DEMOS)/missing.spef FLAT_LANE_SPEF=$(DEMOS)/missing.spef FLAT_REPORT_DIR=$(DEMOS)/flat_sta KIT_LIBERTY_DIR=$(DEMOS)/liberty \
 	  $(sta_check) $(ROOT)/scripts/flat_sta.tcl)
+	@rm -rf $(DEMOS)/sensor_phase && mkdir -p $(DEMOS)/sensor_phase && cp -r $(ROOT)/rtl $(DEMOS)/sensor_phase/rtl \
+	  && patch -s -d $(DEMOS)/sensor_phase/rtl -p2 < $(ROOT)/tests/cases/sensor_phase/capture_early.patch
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module wge_tb --Mdir $(DEMOS)/sensor_phase/obj -o bench \
+	  $(TOP_MODELS) $(patsubst rtl/%,$(DEMOS)/sensor_phase/rtl/%,$(call json_list,design.json,files)) \
+	  $(call json_list,design.json,bench files) > $(DEMOS)/sensor_phase/build.log 2>&1
+	@$(call must_fail,sensor_phase,cd $(ROOT) && $(DEMOS)/sensor_phase/obj/bench +test=sensor +period_ns=1.0666 \
+	  | tee $(DEMOS)/sensor_phase/run.log | grep -v "^- " | tail -1 | grep -qx "BENCH PASS")
