@@ -52,8 +52,8 @@ set sensor_y1  [expr {[$sensor_box yMax] / double($dbu)}]
 # sensor's pins. The core mesh keeps 2 um from all of it.
 set pad_half       [expr {$bump_pad / 2.0}]
 set strap_offsets  {-6.0 -2.0 2.0 6.0}
-set column_offsets {-10.0 -5.0 0.0 5.0 10.0}
-set column_width   1.92
+set column_offsets {-10.2 -6.12 -2.04 2.04 6.12 10.2}
+set column_width   1.96
 set mesh_width     1.6
 set rail_m7_width  0.544
 set rail_clearance 2.0
@@ -128,7 +128,8 @@ define_pdn_grid -name core -voltage_domains CORE
 # Rows and the stock M5/M6 straps for the top's cells
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $::env(WGE_M5_STRAP_WIDTH) -spacing $::env(WGE_M5_STRAP_SPACING) \
+  -pitch $::env(WGE_M5_STRAP_PITCH) -offset $::env(WGE_M5_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the top's own rows: a VDD and a VSS strap every 5.4 um. Over the
@@ -137,20 +138,78 @@ set m7_pitch 5.4
 add_pdn_stripe -grid core -layer M7 -width $rail_m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2.0 - $rail_m7_width}] -offset 1.0
 
-# M8 over the whole die: 1.6 um straps, VDD and VSS alternating 2.7 um apart,
-# so that a lane's current reaches M8 within 2.7 um of the M6 pin that it
-# leaves. (Straps of 0.9 um alternating 1.4 um apart, with the same share
-# of M8, raised the drop at the lanes from 1.56% to 1.79%: a lane's current
-# crosses up to 15 um of M8 to reach the nearest M9 column of that rail.)
-set m8_width 1.6
-set m8_pitch 5.4
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset 1.0 -starts_with POWER
+# M8 over the whole die: 1.6 um straps, VDD and VSS alternating 2.7 um apart.
+# A lane's current enters the grid at its M6 pin rows, which repeat every
+# 10.8 um, two M8 pitches, with VDD and VSS 0.384 um apart and the order
+# turned over in the mirrored lanes. The straps are phased so that the pin
+# row farthest from a strap of its own rail is as near as it can be (1.24 um
+# from the strap's centre line, against 2.62 um at the earlier phase, which
+# suited only one rail in each arm). (Straps of 0.48 um alternating 0.54 um
+# apart, one over every pin row, raised the drop: the drop analysis models a
+# 1.6 um strap by two lines of resistors and a narrow one by a single line.)
+set m8_width  1.6
+set m8_pitch  5.4
+set pitch_dbu [expr {round($m8_pitch * $dbu)}]
+set lane      [[ord::get_db] findMaster wge_lane]
 
-# M9 in columns under the bump pads: each rail's column is five 1.92 um
-# straps 5 um apart (22 um in all), centred on its pads' x, so that VDD and
-# VSS columns alternate every 25 um with 3 um between them. (pdngen drops a
-# strap that stands 2 um or less from one of another strap command.)
+# Pin row phases along the M8 pitch, VSS shifted by half a pitch, so that
+# every entry wants a VDD strap centred on it
+set pin_phases {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] != $lane} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach mterm [$lane getMTerms] {
+    if {[$mterm getName] ni {VDD VSS}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] != "M6"} {
+          continue
+        }
+        set centre [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+        switch [$inst getOrient] {
+          R0      { set y [expr {[$box yMin] + $centre}] }
+          MX      { set y [expr {[$box yMax] - $centre}] }
+          default { utl::error FLW 964 "wge pdn: lane [$inst getName] must stand in R0 or MX" }
+        }
+        if {[$mterm getName] == "VSS"} {
+          incr y [expr {$pitch_dbu / 2}]
+        }
+        lappend pin_phases [expr {$y % $pitch_dbu}]
+      }
+    }
+  }
+}
+set pin_phases [lsort -unique -integer $pin_phases]
+
+# VDD phase with the smallest distance to the farthest pin row
+set m8_reach $pitch_dbu
+for {set phase 0} {$phase < $pitch_dbu} {incr phase 4} {
+  set reach 0
+  foreach pin $pin_phases {
+    set distance [expr {abs($pin - $phase)}]
+    set reach    [expr {max($reach, min($distance, $pitch_dbu - $distance))}]
+  }
+  if {$reach < $m8_reach} {
+    set m8_reach $reach
+    set m8_phase $phase
+  }
+}
+utl::info FLW 965 [format "wge pdn: M8 VDD straps at %.3f um modulo %.1f um, pin rows within %.3f um of a strap centre" \
+  [expr {$m8_phase / double($dbu)}] $m8_pitch [expr {$m8_reach / double($dbu)}]]
+
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset [expr {$m8_phase / double($dbu)}] -starts_with POWER
+
+# M9 in columns under the bump pads: each rail's column is six 1.96 um
+# straps 4.08 um apart (22.36 um in all), centred on its pads' x, so that
+# VDD and VSS columns alternate every 25 um with 2.64 um between them. Four
+# straps of each column lie under the pad. (pdngen drops a strap that stands
+# 2 um or less from one of another strap command, and the deck allows M9 up
+# to 2 um wide.)
 foreach offset $column_offsets {
   set centre [expr {$lattice_step + $offset}]
   add_pdn_stripe -grid core -layer M9 -width $column_width -pitch $bump_pitch \
@@ -167,17 +226,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes: the drop analysis draws each lane's current from the middle of each
 # of its M6 pins, so M7 over a lane is a solid set of straps, VDD and VSS
-# alternating 0.616 um apart, with a VDD strap and a VSS strap each 0.308 um
-# from the lane's vertical centre line; each lands on every M6 pin of its net
-# and rises to every M8 strap of its net that it crosses.
-set lane_m7_pitch [expr {2 * ($rail_m7_width + 0.072)}]
-set lane_width    [expr {[[[ord::get_db] findMaster wge_lane] getWidth] / double($dbu)}]
+# alternating at the layer's spacing for their width, with a VDD strap and a
+# VSS strap each half a strap pitch from the lane's vertical centre line;
+# each lands on every M6 pin of its net and rises to every M8 strap of its
+# net that it crosses.
+set m7_spacing    [expr {[[$tech findLayer M7] getSpacing [expr {round($rail_m7_width * $dbu)}]] / double($dbu)}]
+set lane_m7_pitch [expr {2 * ($rail_m7_width + $m7_spacing)}]
+set lane_offset   [expr {$lane_m7_pitch / 4.0}]
+set lane_width    [expr {[$lane getWidth] / double($dbu)}]
 set lane_centre   [expr {$lane_width / 2.0}]
-set lane_first    [expr {$lane_centre - 0.308 - $lane_m7_pitch * floor(($lane_centre - 0.308 - $rail_m7_width) / $lane_m7_pitch)}]
+set lane_first    [expr {$lane_centre - $lane_offset - $lane_m7_pitch * floor(($lane_centre - $lane_offset - $rail_m7_width) / $lane_m7_pitch)}]
 define_pdn_grid -name lanes -macro -cells wge_lane -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid lanes -layer M7 -width $rail_m7_width -pitch $lane_m7_pitch \
   -spacing [expr {$lane_m7_pitch / 2.0 - $rail_m7_width}] -offset $lane_first -starts_with POWER
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.11 0.08}
+# V6 at the deck's least pitch (46 nm between cuts): 28 cuts on each pin
+# crossing, where the lane's current is densest
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 # The stock step runs pdngen after this file; sensor_rail.tcl then removes
