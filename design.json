@@ -47,6 +47,7 @@
     "top": "wge_tb",
     "files": [
       "views/wge_sensor_pkg.sv",
+      "tb/wge_capture_check.sv",
       "tb/wge_tb.sv"
     ],
     "inc": [],
@@ -64,6 +65,7 @@
       "+test=regport",
       "+test=sensor",
       "+test=reset +seed=3",
+      "+test=reset_cycles +seed=5",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

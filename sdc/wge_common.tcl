@@ -75,15 +75,19 @@ set sensor       [get_cells -hierarchical -filter "ref_name == wge_sensor"]
 set sensor_clock [get_pins -of_objects $sensor -filter "name == CLK"]
 
 # CODE and DONE leave the macro up to 14 ns after the falling edge of its CLK
-# pin and are captured by clk flops at the 15th clk edge after it (16.0 ns).
-# The top bench asserts that every capture falls between 15.9 and 16.1 ns
-# after that edge, so setup moves 15 cycles and hold stays at the launching
-# edge.
+# pin and are captured by clk flops at the 15th clk edge after it (16.0 ns),
+# so setup moves 15 cycles and hold stays at the launching edge. The top
+# bench binds a capture check into the macro's model, so it acts in every
+# run on RTL and netlists. Wherever a run converts, it asserts that CLK is
+# still low at that edge, and that the codes, valid bits and sensor_late read
+# from CODES and STATUS are what CODE and DONE held at that edge.
 set_multicycle_path -setup -end 15 -fall_from $sensor_clock -to [get_clocks clk]
 set_multicycle_path -hold  -end 14 -fall_from $sensor_clock -to [get_clocks clk]
 
 # CODE turns unknown, and DONE falls, at the next rising edge of CLK, 17.07 ns
-# after the falling edge. The capture at 16.0 ns is one clk cycle before it
-# (same bench assertion), so hold from the rising edge is checked one cycle
-# back.
+# after the falling edge. The same check asserts that CLK rises at the 16th
+# clk edge, and that thr_req follows a stored code at the third clk edge
+# after the 15th, which fails for a capture at the 14th or 16th. The capture
+# is one clk cycle before the rise, so hold from the rise is checked one
+# cycle back.
 set_multicycle_path -hold  -end 1 -rise_from $sensor_clock -to [get_clocks clk]

@@ -102,6 +102,19 @@ module wge_tb;
     .scan_out  (scan_out)
   );
 
+  wge_capture_check u_capture_check (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .thr_req  (thr_req),
+    .rp_clk   (rp_clk),
+    .rp_req   (rp_req),
+    .rp_we    (rp_we),
+    .rp_addr  (rp_addr),
+    .rp_wdata (rp_wdata),
+    .rp_ack   (rp_ack),
+    .rp_rdata (rp_rdata)
+  );
+
   // A stopped clock stays low, so that restarting it gives a clean rising edge.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -132,6 +145,7 @@ module wge_tb;
   endfunction
 
   task automatic finish_run();
+    $display("sensor captures checked: %0d", u_capture_check.captures);
     if (ready_cycles_max >= 0) begin
       $display("FIGURE ready_after_reset_cycles %0d", ready_cycles_max);
     end
@@ -237,8 +251,11 @@ module wge_tb;
   int     ready_falls = 0;                 // falls of opd_ready outside reset
   logic   ready_seen = 1'b0;
 
+  longint rise_rp_cycle = 0;               // rp_clk edges before rst_n last rose
+
   always @(posedge rst_n) begin
     rise_cycle = cycle;
+    rise_rp_cycle = rp_cycle;
   end
 
   // The wait for opd_ready counts the clk edges after rst_n rises, up to the
@@ -1107,6 +1124,233 @@ module wge_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset cycles run
+  // --------------------------------------------------------------------------
+  // Minimum resets of both domains in each clk cycle of a register write, and
+  // of each domain alone and of both from random points of the traffic, each
+  // followed by an access on both ports in the first cycle after it.
+  localparam int FULL_RESET_POINTS = 112;  // clk cycles, 12 rp_clk cycles
+  localparam int RANDOM_POINTS     = 10;
+  localparam int CLK_ALONE_EDGES   = 4;    // clk edges that reset the clk domain alone
+  localparam int RP_ALONE_EDGES    = 2;    // rp_clk edges that reset the register domain alone
+
+  typedef enum int {
+    RESET_BOTH,
+    RESET_CLK_STOPPED,                      // clk domain alone for 40 ns, rp_clk stopped
+    RESET_CLK_EDGES,                        // clk domain alone for four clk edges, between two rp_clk edges
+    RESET_RP_STOPPED,                       // register domain alone for 40 ns, clk stopped
+    RESET_RP_EDGES                          // register domain alone for two rp_clk edges, clk stopped
+  } reset_kind_t;
+
+  // Thermal codes on both sides of the thresholds, so that thr_req follows captures
+  bit varying_codes = 1'b0;
+
+  initial begin
+    forever begin
+      #(150.0);
+      if (varying_codes) begin
+        thermal_code = (random_below(2) != 0) ? 8'h40 : 8'h10;
+      end
+    end
+  end
+
+  // A read requested once the register domain is in reset and held, or in
+  // the first rp_clk cycle after rst_n rises. The domain leaves reset at the
+  // second rp_clk edge after the rise, so the answer comes at the third to
+  // fifth edge and never earlier.
+  task automatic read_after_reset(input logic [7:0] address, input logic [31:0] expected, input bit from_reset);
+    longint edges;
+    wait (rst_n === 1'b0);
+    while (rp_busy) @(negedge rp_clk);
+    rp_busy = 1'b1;
+
+    // An access that the reset ended may still show its rp_ack, and the
+    // domain serves requests until rst_n has passed its synchroniser.
+    while (rp_ack !== 1'b0) @(negedge rp_clk);
+    if (from_reset) begin
+      while (rst_n === 1'b0 && rp_reset_edges < RESET_EDGES - 1) @(negedge rp_clk);
+    end
+    if (!from_reset || rst_n === 1'b1) begin
+      wait (rst_n === 1'b1);
+      #0;
+      if (rp_clk !== 1'b0 || rp_cycle != rise_rp_cycle) begin
+        @(negedge rp_clk);
+      end
+    end
+    while (rp_ack !== 1'b0) @(negedge rp_clk);
+    rp_we = 1'b0;
+    rp_addr = address;
+    rp_wdata = '0;
+    rp_req = 1'b1;
+    while (rp_ack !== 1'b1 && (!rst_n || rp_cycle - rise_rp_cycle <= 5)) @(negedge rp_clk);
+    edges = rp_cycle - rise_rp_cycle;
+    if (rp_ack !== 1'b1) begin
+      fail($sformatf("no rp_ack by the fifth rp_clk edge after rst_n rose, reading address %02h", address));
+    end else if (!rst_n || edges < 3) begin
+      fail($sformatf("rp_ack at the %0d. rp_clk edge after rst_n rose, while the register domain is in reset", edges));
+    end else if (rp_rdata !== expected) begin
+      fail($sformatf("read of %02h right after the reset gave %08h, expected %08h", address, rp_rdata, expected));
+    end
+    rp_req = 1'b0;
+    while (rp_ack !== 1'b0 && rp_cycle - rise_rp_cycle < 400) @(negedge rp_clk);
+    rp_addr = '0;
+    rp_busy = 1'b0;
+  endtask
+
+  // The other domain's clock stops before rst_n falls and starts after it
+  // rises; the short resets are as long as the specification's minimum for
+  // one domain alone.
+  task automatic reset_of_kind(input reset_kind_t kind);
+    unique case (kind)
+      RESET_BOTH: begin
+        pulse_reset(RESET_MIN_NS);
+      end
+      RESET_CLK_STOPPED: begin
+        reset_clk_domain_alone();
+      end
+      RESET_CLK_EDGES: begin
+        @(posedge rp_clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (CLK_ALONE_EDGES) @(posedge clk);
+        #(0.1);
+        rst_n = 1'b1;
+      end
+      RESET_RP_STOPPED: begin
+        reset_register_domain_alone();
+      end
+      RESET_RP_EDGES: begin
+        @(posedge rp_clk);
+        clk_running = 1'b0;
+        #(1.0);
+        rst_n = 1'b0;
+        repeat (RP_ALONE_EDGES) @(posedge rp_clk);
+        #(1.0);
+        rst_n = 1'b1;
+        #(0.1);
+        clk_running = 1'b1;
+      end
+    endcase
+  endtask
+
+  function automatic bit resets_rp(input reset_kind_t kind);
+    return kind == RESET_BOTH || kind == RESET_RP_STOPPED || kind == RESET_RP_EDGES;
+  endfunction
+
+  function automatic bit resets_clk(input reset_kind_t kind);
+    return kind == RESET_BOTH || kind == RESET_CLK_STOPPED || kind == RESET_CLK_EDGES;
+  endfunction
+
+  task automatic test_reset_cycles();
+    int errors_before;
+
+    start_run(RESET_MIN_NS);
+
+    // Both domains at each clk cycle of a SHAPE write, from its request to
+    // the end of the access. The write is lost. A read requested in the
+    // reset, or in the first rp_clk cycle after it, returns the reset shape.
+    // The write before it starts a fixed number of cycles ahead, so that each
+    // point meets the copies between the domains at the same place.
+    $display("reset cycles run: both domains in each clk cycle of a register write");
+    for (int point = 0; point < FULL_RESET_POINTS; point++) begin
+      errors_before = errors;
+      rp_write(REG_SHAPE, batch_shape[7]);
+      while (rp_cycle < ack_rp_cycle + WRITE_SPACING) @(negedge rp_clk);
+      fork
+        rp_write(REG_SHAPE, batch_shape[6]);
+        begin
+          @(posedge rp_req);
+          repeat (point + 1) @(negedge clk);
+          fork
+            pulse_reset(RESET_MIN_NS);
+            read_after_reset(REG_SHAPE, SHAPE_RESET, point % 2 == 0);
+          join
+        end
+      join
+      if (point % 4 == 3) begin
+        set_shape(batch_shape[6]);
+        wait_ready(READY_AFTER_RESET + 10);
+        run_batches(6, 7);
+      end
+      if (errors != errors_before) begin
+        $display("  (both domains reset %0d clk cycles after the SHAPE write's request)", point);
+      end
+    end
+    set_shape(SHAPE_RESET);
+    wait_ready(READY_AFTER_RESET + 10);
+
+    // Each domain alone and both together, at random points of a batch and
+    // its drain, with the sensor converting, thr_req following the codes and
+    // a register write in flight now and then. A beat is offered in the first
+    // clk cycle after a reset of the clk domain, and a read requested in the
+    // first rp_clk cycle after a reset of the register domain.
+    $display("reset cycles run: each domain alone and both, from random points");
+    for (int point = 0; point < RANDOM_POINTS; point++) begin
+      reset_kind_t kind;
+      int          batch;
+      int          delay;
+      bit          writing;
+
+      errors_before = errors;
+      kind = reset_kind_t'((point + seed) % 5);
+      batch = (random_below(2) != 0) ? 8 : random_below(6);
+      writing = random_below(2) != 0;
+      rp_write(REG_THERMAL, 32'h0000_2030);
+      rp_write(REG_CONTROL, 32'h3);
+      varying_codes = 1'b1;
+      gap_percent = resets_clk(kind) ? random_below(30) : 0;
+      random_drain_ready = random_below(2) != 0;
+      delay = resets_clk(kind) ? random_below(2 * batch_beats[batch] + batch_drains[batch] + 200)
+                               : random_below(batch_beats[batch]);
+      fork
+        run_batches(batch, batch + 1);
+        begin
+          repeat (delay) @(negedge clk);
+          if (writing) begin
+            fork
+              rp_write((random_below(2) != 0) ? REG_THERMAL : REG_STATUS,
+                       (random_below(2) != 0) ? 32'h0000_2030 : STATUS_SENSOR_LATE);
+            join_none
+            #(random_below(60) * 1.0);
+          end
+          #(random_below(1000) * 0.001);
+          if (resets_clk(kind)) begin
+            abandon();
+          end
+          fork
+            begin
+              reset_of_kind(kind);
+              if (resets_clk(kind)) begin
+                run_batches(8, 9, 1'b1);
+              end
+            end
+            if (resets_rp(kind)) begin
+              read_after_reset(REG_SHAPE, SHAPE_RESET, random_below(2) != 0);
+            end else begin
+              wait (rst_n === 1'b0);
+              wait (rst_n === 1'b1);
+              read_expect(REG_CONTROL, 32'h3);
+            end
+          join
+        end
+      join
+      varying_codes = 1'b0;
+      while (rp_busy) @(negedge rp_clk);
+      read_expect(REG_SHAPE, SHAPE_RESET);
+      read_expect(REG_CONTROL, resets_rp(kind) ? 32'h0 : 32'h3);
+      poll_expect(REG_STATUS, 32'h0, STATUS_SHAPE_PENDING | STATUS_BUSY | STATUS_CFG_ERROR, RELOAD_NS);
+      if (kind == RESET_BOTH) begin
+        read_expect(REG_CODES, 32'h0);
+      end
+      if (errors != errors_before) begin
+        $display("  (%s at point %0d, batch %0d, %0d clk cycles into it)", kind.name(), point, batch, delay);
+      end
+    end
+    rp_write(REG_CONTROL, 32'h0);
+    quiet_end();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sensor run
   // --------------------------------------------------------------------------
   localparam int  CAPTURE_EDGES  = 15;    // clk edges from the falling edge of CLK to the capture
@@ -1377,6 +1621,13 @@ module wge_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state ^= seed * 32'h9E37_79B9;
+
+    // DONE half a clk cycle before the capture edge, later than the 14 ns of
+    // the converter's datasheet but in time for the engine. A capture one
+    // edge early then finds DONE low, which the capture check sees in the
+    // stored codes. The sensor run sets its own delays.
+    void'($value$plusargs("period_ns=%f", period_ns));
+    done_delay_ns = CAPTURE_EDGES * 2.0 * real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0 - 0.5;
     for (int b = 0; b < BATCHES_MAX; b++) begin
       first_drain_cycle[b] = -1;
     end
@@ -1405,6 +1656,10 @@ module wge_tb;
       "reset": begin
         load_case("reset");
         test_reset();
+      end
+      "reset_cycles": begin
+        load_case("reset");
+        test_reset_cycles();
       end
       "sensor": begin
         test_sensor();
