@@ -264,3 +264,20 @@ handoff-demo:
 	  --lib slow=$(HANDOFF_DEMO)/wge_sensor_slow.lib --out $(HANDOFF_DEMO)/sensor_note.txt)
 	printf 'missing.lef\tviews/wge_sensor.lef\tnone\trepository\tdemo\n' > $(HANDOFF_DEMO)/manifest/origins.tsv
 	@$(call handoff_must_fail,manifest,python3 $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_DEMO)/manifest --root $(ROOT))
+
+# =============================================================================
+# Proofs
+# =============================================================================
+# Equivalence of the lane's surviving mutants with the design (formal/),
+# outside CI. Each task has a one-hour time-out, and an undecided task fails.
+FORMAL_WORK  := $(BUILD)/formal
+FORMAL_TASKS := drain_read window_read hazard_entry
+
+.PHONY: formal-lane
+formal-lane:
+	@mkdir -p $(FORMAL_WORK)
+	@failed=0; for task in $(FORMAL_TASKS); do \
+	  ( cd $(ROOT)/formal && sby -f -d $(FORMAL_WORK)/$$task wge_lane_mutants.sby $$task ) > $(FORMAL_WORK)/$$task.log 2>&1; \
+	  if grep -q 'DONE (PASS' $(FORMAL_WORK)/$$task.log; then echo "PASS   formal $$task"; \
+	  else echo "FAIL   formal $$task: $$(grep -m 1 'DONE' $(FORMAL_WORK)/$$task.log)"; failed=1; fi; \
+	done; exit $$failed

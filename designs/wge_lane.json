@@ -43,7 +43,9 @@
       "+test=numerics",
       "+test=backpressure +seed=5",
       "+test=reset",
-      "+test=shapes"
+      "+test=shapes",
+      "+test=reset_random +seed=3 +verilator+rand+reset+2",
+      "+test=reset_random +seed=8 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,13 +63,17 @@ reset synchronously.
 
 * The minimum low time of ``rst_n`` is 40 ns (four ``rp_clk`` periods), with
   both clocks running. A pulse of this length resets both domains together.
+  In any cycle of a register write it loses the write, and the copies
+  between the domains (section 6.3) start again from the reset of both sides.
 * ``rp_ack`` is low from the fourth ``rp_clk`` edge after ``rst_n`` falls,
   and ``opd_ready`` and ``drn_valid`` from the fourth ``clk`` edge. The rest
   of the ``clk`` domain, ``thr_req`` included, is reset one edge later. From
   then until its domain leaves reset, no port accepts a transfer. A drain
   beat that was offered and not taken is withdrawn.
-* After ``rst_n`` rises, the register port answers a request from the fifth
-  ``rp_clk`` edge on.
+* After ``rst_n`` rises, the register domain leaves reset at the second
+  ``rp_clk`` edge. A request made while it is in reset and held, or made in
+  the first ``rp_clk`` cycle after it, is answered at the third edge at the
+  earliest and the fifth at the latest.
 * After ``rst_n`` rises, every lane writes zero to all 128 words of its four
   accumulator banks. ``opd_ready`` rises at most 150 ``clk`` cycles after
   ``rst_n`` rises, once every lane has finished (138 ``clk`` rising edges
@@ -78,6 +82,21 @@ reset synchronously.
 * A reset discards every accepted operand and every undrained result.
 * No control output (``opd_ready``, ``drn_valid``, ``drn_last``, ``rp_ack``,
   ``thr_req``) is unknown once its domain has been reset.
+
+Each domain needs ``rst_n`` low across a number of rising edges of its own
+clock, listed below. The count is one edge more than the reset cycles that
+the domain's registers need, because the synchroniser may miss the first
+edge. The 40 ns minimum gives at least 37 ``clk`` edges and four ``rp_clk``
+edges, so it covers both domains. A reset of one domain alone needs only
+that domain's count.
+
+==============  =====  ========================================================
+Domain          Edges  Reset cycles needed
+==============  =====  ========================================================
+``clk``         4      three, for the registered reset inside each lane
+                       (section 9.4); the other registers need one
+``rp_clk``      2      one, for every register of the domain
+==============  =====  ========================================================
 
 A reset that reaches one domain alone (a pulse shorter than the minimum, or a
 clock stopped during reset) leaves the engine consistent, because the
@@ -497,10 +516,122 @@ before the next batch's first stream word.
 --------------
 
 ``rst_n`` is synchronous and registered inside the lane. Its minimum low time
-is 3 ``clk`` cycles. While it is low, ``act_ready``, ``grd_ready`` and
-``ldr_valid`` are low, ``lane_busy`` is high, and stream words sent are
-dropped. After ``rst_n`` rises the lane zeroes all banks in 128 cycles with
-``lane_busy`` high, and sends no drain word meanwhile.
+is 3 ``clk`` cycles. Because of the register, the lane's logic is in reset
+from the second rising edge at which ``rst_n`` is low to the first edge at
+which it is high again, both included. At those edges ``act_ready``,
+``grd_ready`` and ``ldr_valid`` are low and ``lane_busy`` is high, so no
+transfer completes at the ports, and stream words sent are dropped. At the
+first edge with ``rst_n`` low the lane still works as before the reset. From
+the second edge with ``rst_n`` high the lane takes stream words again, and
+then zeroes all banks in 128 cycles with ``lane_busy`` high, sending no drain
+word meanwhile.
+
+9.5 Port budgets
+----------------
+
+Every lane port is registered inside the lane and faces a spine register of
+the top, so each path across the boundary is shared between the levels.
+The lane keeps 25% of the period (266.6 ps, of which the 32 ps setup
+uncertainty leaves 234.6 ps) for its pin-to-register or register-to-pin
+path, and the top keeps the other 800 ps as the lane's input and output
+delay. Both count from the mean clock arrival at each level's registers.
+The minimum delay outside the lane is zero. In ``shift`` mode every lane
+port gets 4.0 ns each way on the 10 ns shift clock.
+
+The table below gives the worst slack of each port group in functional
+mode. The lane's own figures come from its signed-off netlist and
+parasitics of lane-route-3, timed on its hand-off constraints, whose worst
+slack equals that of the sign-off run within 1 ps. The flat figures cover
+every path through the group's pins on any of the eight lanes, with both
+levels' signed-off netlists and parasitics of top-route-6 and lane-route-3.
+Their worst values equal the flat timing reports' worst slack through a lane
+pin (258.0 ps setup at SS, 13.3 ps hold at SS and 2.8 ps hold at FF). Both
+sets were measured by ``make handoff-collect``
+(``scripts/handoff/lane_budgets.tcl``). Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 10 10 10 10
+
+   * - Port group
+     - Ports
+     - Lane setup, SS
+     - Lane hold, FF
+     - Flat setup, SS
+     - Flat hold, SS
+     - Flat hold, FF
+   * - reset
+     - ``rst_n``
+     - 24.2
+     - 24.9
+     - 381.1
+     - 239.3
+     - 116.0
+   * - activation stream
+     - ``act_valid``, ``act_data``
+     - 16.7
+     - 16.1
+     - 522.8
+     - 88.7
+     - 26.3
+   * - gradient stream
+     - ``grd_valid``, ``grd_data``
+     - 6.5
+     - 13.0
+     - 534.6
+     - 96.0
+     - 32.3
+   * - drain ready
+     - ``ldr_ready``
+     - 47.1
+     - 18.3
+     - 578.5
+     - 121.6
+     - 42.8
+   * - tile shape
+     - ``cfg_rows``, ``cfg_cols``
+     - 31.4
+     - 15.7
+     - 258.0
+     - 205.0
+     - 78.6
+   * - activation ready
+     - ``act_ready``
+     - 91.7
+     - 58.0
+     - 658.2
+     - 64.8
+     - 21.9
+   * - gradient ready
+     - ``grd_ready``
+     - 109.0
+     - 49.1
+     - 669.2
+     - 75.7
+     - 23.8
+   * - drain
+     - ``ldr_valid``, ``ldr_data``
+     - 80.0
+     - 31.4
+     - 301.3
+     - 13.3
+     - 2.8
+   * - busy
+     - ``lane_busy``
+     - 104.6
+     - 51.8
+     - 667.2
+     - 82.4
+     - 21.8
+
+A lane figure is the slack left inside the lane's share with the top's
+800 ps taken as used. A flat figure is the slack of the whole path, top
+and lane together. The lane's register files have a typical view only, so
+both sets are estimates (design specification, section 4.1). In
+``shift`` mode the flat reports of top-route-6 give a worst hold slack
+through a lane pin of 64.8 ps at SS and 21.8 ps at FF, and 9191.3 ps setup
+at SS, but see the integration notes, section 12, for the registers that
+those reports leave unclocked.
 
 10. Requests that meet
 ======================

@@ -751,6 +751,14 @@ def lane_cases():
     for rows, columns in ((1, 1), (5, 17), (16, 16), (32, 7), (7, 32), (1, 32), (32, 1), (3, 9)):
         shapes.add(wm.Batch(rows, columns, 0x01, [lane_token(rng, 0.6, 0.6) for _ in range(rng.randint(1, 4))]))
     cases.append(shapes)
+
+    # Full tiles, so that every bank word must be clear after each reset.
+    # The bench resets inside every other batch and checks the rest.
+    rng = random.Random(3007)
+    resets = LaneCase("lane_reset_random")
+    for _ in range(21):
+        resets.add(wm.Batch(32, 32, 0x01, [lane_token(rng, 0.5, 0.5) for _ in range(3)]))
+    cases.append(resets)
     return cases
 
 

@@ -359,8 +359,11 @@ module wge_lane #(
   assign busy_next = act_holding || grd_holding || grd_parser_busy || matcher_busy
                   || !pipeline_empty || drain_busy || ldr_valid;
 
+  // The outputs take the reset from the port as well as from its register,
+  // so that they show it from the first edge at which the lane's logic is in
+  // reset: no transfer completes at the port while it is.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !rst_n) begin
       act_ready <= 1'b0;
       grd_ready <= 1'b0;
       ldr_valid <= 1'b0;

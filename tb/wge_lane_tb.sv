@@ -9,10 +9,12 @@ module wge_lane_tb;
   // Limits of the case files
   // --------------------------------------------------------------------------
   localparam int WORDS_MAX   = 8192;
-  localparam int DRAIN_MAX   = 16384;
+  localparam int DRAIN_MAX   = 32768;
   localparam int META_MAX    = 512;
   localparam int BATCHES_MAX = 64;
   localparam int IN_FLIGHT   = 8;       // words a sender may keep in flight after ready falls
+  localparam int LATE_DRAIN  = 4;       // drain words that may arrive after ldr_ready falls
+  localparam int RESET_MIN   = 3;       // shortest rst_n low time, in cycles
   localparam int CLEAR_WORDS = 128;     // bank words zeroed after reset
   localparam int CLEAR_LIMIT = 150;     // cycles from reset to ready, as the top's opd_ready
   localparam int PRODUCTS    = 4;       // products per cycle, the lane's default
@@ -100,6 +102,15 @@ module wge_lane_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return int'(random_state % limit);
+  endfunction
+
+  function automatic logic [63:0] random_word();
+    logic [63:0] word;
+    void'(random_below(2));
+    word[63:32] = random_state;
+    void'(random_below(2));
+    word[31:0] = random_state;
+    return word;
   endfunction
 
   task automatic load_case(input string name);
@@ -196,6 +207,7 @@ module wge_lane_tb;
   longint first_sent_cycle = -1;
   int     drained = 0;
   int     stop_after [2] = '{-1, -1};      // stop sending once this many words are sent
+  bit     force_first = 1'b0;              // first word goes out at once, whatever ready shows
 
   function automatic int batch_of_word(input int s, input int w);
     for (int b = 0; b < batch_total; b++) begin
@@ -235,7 +247,7 @@ module wge_lane_tb;
         break;
       end
       while ((released_batch < batch_of_word(s, w) || drained < int'(entry[95:80]) || gap > 0 || !ready_seen(s))
-             && !stop_senders) begin
+             && !stop_senders && !(force_first && w == first)) begin
         if (released_batch >= batch_of_word(s, w) && drained >= int'(entry[95:80]) && gap > 0) begin
           gap--;
         end
@@ -288,7 +300,8 @@ module wge_lane_tb;
   int     expect_end = 0;                  // words expected until here
   longint first_drain_cycle [BATCHES_MAX];
   longint last_drain_cycle = 0;
-  int     words_while_not_ready = 0;
+  int     late_words = 0;                  // drain words taken since ldr_ready fell
+  int     most_late_words = 0;
   bit     checking = 1'b0;
   longint last_progress = 0;
   bit     random_drain_ready = 1'b0;
@@ -306,6 +319,22 @@ module wge_lane_tb;
   initial begin
     forever begin
       @(negedge clk);
+
+      // ldr_ready: random dwell times in some runs
+      if (random_drain_ready) begin
+        if (ready_dwell == 0) begin
+          ldr_ready = ~ldr_ready;
+          ready_dwell = ldr_ready ? 1 + random_below(40) : 1 + random_below(24);
+        end else begin
+          ready_dwell--;
+        end
+      end else begin
+        ldr_ready = 1'b1;
+      end
+
+      // The next rising edge takes the word on the port together with the
+      // ldr_ready just driven, so a word that is on the port in the cycle in
+      // which ldr_ready falls already counts as late.
       if (rst_n && checking) begin
         if (ldr_valid) begin
           if (expect_index >= expect_end) begin
@@ -328,27 +357,19 @@ module wge_lane_tb;
           end
           last_progress = cycle;
           if (!ldr_ready) begin
-            words_while_not_ready++;
-            if (words_while_not_ready > IN_FLIGHT) begin
-              fail($sformatf("%0d drain words sent after ldr_ready fell", words_while_not_ready));
+            late_words++;
+            if (late_words > most_late_words) begin
+              most_late_words = late_words;
+            end
+            if (late_words > LATE_DRAIN) begin
+              fail($sformatf("edge %0d: drain word %0d after ldr_ready fell, at most %0d may arrive", cycle + 1,
+                             late_words, LATE_DRAIN));
             end
           end
         end
       end
-
-      // ldr_ready: random dwell times in the backpressure run
       if (ldr_ready) begin
-        words_while_not_ready = 0;
-      end
-      if (random_drain_ready) begin
-        if (ready_dwell == 0) begin
-          ldr_ready = ~ldr_ready;
-          ready_dwell = ldr_ready ? 1 + random_below(40) : 1 + random_below(24);
-        end else begin
-          ready_dwell--;
-        end
-      end else begin
-        ldr_ready = 1'b1;
+        late_words = 0;
       end
     end
   end
@@ -360,6 +381,7 @@ module wge_lane_tb;
   longint reset_rise_cycle = 0;
   int     busy_after_reset = 0;
   bit     clearing = 1'b0;
+  bit     words_in_clear = 1'b0;
   longint idle_since = 0;
   int     stream_target [2] = '{0, 0};
 
@@ -374,6 +396,7 @@ module wge_lane_tb;
         reset_rise_cycle = cycle;
         idle_since = cycle;
         clearing = 1'b1;
+        words_in_clear = act_valid || grd_valid;
       end else begin
         if ($isunknown({ldr_valid, act_ready, grd_ready, lane_busy})) begin
           fail("an output is unknown after reset");
@@ -381,6 +404,7 @@ module wge_lane_tb;
 
         // the clear after reset: lane_busy high for every bank word, and no drain word
         if (clearing) begin
+          words_in_clear |= act_valid || grd_valid;
           if (lane_busy) begin
             busy_after_reset++;
           end else begin
@@ -393,7 +417,11 @@ module wge_lane_tb;
           if (ldr_valid) begin
             fail("drain word during the clear after reset");
           end
-          if (cycle - reset_rise_cycle > CLEAR_LIMIT) begin
+          // Words taken during the clear keep lane_busy high after it, so
+          // then only its length is checked.
+          if (clearing && words_in_clear && busy_after_reset >= CLEAR_WORDS) begin
+            clearing = 1'b0;
+          end else if (clearing && cycle - reset_rise_cycle > CLEAR_LIMIT) begin
             fail($sformatf("lane_busy still high %0d cycles after reset", CLEAR_LIMIT));
             clearing = 1'b0;
           end
@@ -549,6 +577,227 @@ module wge_lane_tb;
     wait_idle(50000);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Resets of minimum length at random points of traffic
+  // --------------------------------------------------------------------------
+  // Edges are numbered from the first rising edge of clk, which is edge 1.
+  // At a falling edge the next rising edge is cycle + 1.
+  typedef enum int {
+    POINT_SEND,
+    POINT_ACCUMULATE,
+    POINT_DRAIN,
+    POINT_CLEAR,
+    POINT_IDLE
+  } point_t;
+
+  string  point_name [5] = '{"sending", "accumulation", "drain", "clear", "idle"};
+  bit     reset_checks = 1'b0;
+  int     reset_edges = 0;
+  int     ready_in_reset = 0;
+  int     drain_in_reset = 0;
+  int     idle_in_reset = 0;
+  int     reset_count = 0;
+  longint rise_edge = 0;
+  int     batches_first_edge [2] = '{0, 0};   // clean batches started at the first, second edge
+  int     batches_failed [2] = '{0, 0};
+
+  // What the lane shows at every rising edge at which its logic is in reset:
+  // from the second edge with rst_n low to the first edge with it high, since
+  // the lane registers rst_n. Outputs are read before the edge updates them,
+  // as a receiver takes them.
+  bit rst_n_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_checks && !rst_n_before) begin
+      reset_edges++;
+      if (act_ready !== 1'b0 || grd_ready !== 1'b0) begin
+        ready_in_reset++;
+        fail($sformatf("edge %0d: lane in reset, act_ready %b and grd_ready %b (both must be low)", cycle + 1, act_ready,
+                       grd_ready));
+      end
+      if (ldr_valid !== 1'b0) begin
+        drain_in_reset++;
+        fail($sformatf("edge %0d: lane in reset, a drain word is offered (ldr_ready %b)", cycle + 1, ldr_ready));
+      end
+      if (lane_busy !== 1'b1) begin
+        idle_in_reset++;
+        fail($sformatf("edge %0d: lane in reset, lane_busy %b (must be high)", cycle + 1, lane_busy));
+      end
+    end
+    rst_n_before <= rst_n;
+  end
+
+  // rst_n low for exactly that many rising edges, with random words on both
+  // streams if noise is set; returns at the falling edge at which rst_n rises.
+  task automatic pulse_reset(input int edges, input bit noise);
+    rst_n = 1'b0;
+    for (int k = 0; k < edges; k++) begin
+      act_valid = noise && (random_below(4) != 0);
+      act_data  = random_word();
+      grd_valid = noise && (random_below(4) != 0);
+      grd_data  = random_word();
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    act_valid = 1'b0;
+    act_data  = '0;
+    grd_valid = 1'b0;
+    grd_data  = '0;
+    rise_edge = cycle + 1;
+    reset_count++;
+  endtask
+
+  // Waits for a random point of the given kind in the batch that is running
+  task automatic reach_point(input point_t point, input int b);
+    longint start;
+    int     target;
+    start = cycle;
+    unique case (point)
+      POINT_SEND: begin
+        repeat (1 + random_below(30)) @(negedge clk);
+      end
+      POINT_ACCUMULATE: begin
+        while ((sent[0] < stream_target[0] || sent[1] < stream_target[1]) && cycle - start < 5000) @(negedge clk);
+        repeat (random_below(120)) @(negedge clk);
+      end
+      POINT_DRAIN: begin
+        target = batch_drain_first[b] + 1 + random_below(batch_drain_first[b + 1] - batch_drain_first[b] - 2);
+        while (drained < target && cycle - start < 10000) @(negedge clk);
+        repeat (random_below(3)) @(negedge clk);
+      end
+      POINT_CLEAR: begin
+        repeat (1 + random_below(120)) @(negedge clk);
+      end
+      POINT_IDLE: begin
+      end
+    endcase
+    stop_senders = 1'b1;
+  endtask
+
+  // Part of batch b, then a reset at a random point of the given kind
+  task automatic interrupted_batch(input int b, input point_t point, input bit after_reset, input bit first_edge);
+    string place;
+    expect_batches(b, b + 1);
+    checking = 1'b1;
+    released_batch = b;
+    stop_senders = 1'b0;
+    force_first = after_reset;
+    if (after_reset) begin
+      @(negedge clk);
+    end
+    if (after_reset && !first_edge) begin
+      @(negedge clk);
+    end
+    fork
+      send_stream(0, batch_stream_first[0][b], batch_stream_first[0][b + 1]);
+      send_stream(1, batch_stream_first[1][b], batch_stream_first[1][b + 1]);
+      reach_point(point, b);
+    join
+    checking = 1'b0;
+    force_first = 1'b0;
+    stop_senders = 1'b0;
+    place = $sformatf("%0d of %0d activation and %0d of %0d gradient words sent, %0d of %0d drain words taken",
+                      sent[0], stream_target[0], sent[1], stream_target[1], drained - batch_drain_first[b],
+                      batch_drain_first[b + 1] - batch_drain_first[b]);
+    pulse_reset(RESET_MIN, random_below(4) != 0);
+    $display("reset %0d: rst_n low at edges %0d to %0d, %s point of batch %0d (%s)", reset_count, rise_edge - RESET_MIN,
+             rise_edge - 1, point_name[point], b, place);
+    abandon_batches();
+  endtask
+
+  // Batch b in full, its first words at the first or second edge after the
+  // lane's reset ends, which is the second or third edge after rst_n rose.
+  // The lane takes a word whenever valid is high, so these go out while
+  // ready is still low. A failed batch is followed by a reset, so that the
+  // next one starts from a known state.
+  task automatic clean_batch(input int b, input bit first_edge);
+    longint start;
+    int     errors_before;
+    bit     finished;
+    string  which;
+    which = "second";
+    if (first_edge) begin
+      which = "first";
+    end
+    errors_before = errors;
+    expect_batches(b, b + 1);
+    checking = 1'b1;
+    released_batch = b;
+    stop_senders = 1'b0;
+    force_first = 1'b1;
+    @(negedge clk);
+    if (!first_edge) begin
+      @(negedge clk);
+    end
+    start = cycle;
+    fork
+      send_stream(0, batch_stream_first[0][b], batch_stream_first[0][b + 1]);
+      send_stream(1, batch_stream_first[1][b], batch_stream_first[1][b + 1]);
+      begin
+        finished = 1'b0;
+        while (!finished && cycle - start < 8000) begin
+          @(negedge clk);
+          finished = sent[0] == stream_target[0] && sent[1] == stream_target[1] && drained == expect_end && !lane_busy;
+        end
+        stop_senders = 1'b1;
+      end
+    join
+    checking = 1'b0;
+    force_first = 1'b0;
+    stop_senders = 1'b0;
+    batches_first_edge[first_edge ? 0 : 1]++;
+    if (!finished) begin
+      fail($sformatf("batch %0d, sent from edge %0d: %0d of %0d drain words after 8000 cycles", b, start + 1,
+                     drained - batch_drain_first[b], batch_drain_first[b + 1] - batch_drain_first[b]));
+    end
+    if (errors != errors_before) begin
+      batches_failed[first_edge ? 0 : 1]++;
+      $display("batch %0d, first words at edge %0d (%s edge after the lane left reset): FAIL, %0d errors", b, start + 1, which,
+               errors - errors_before);
+      abandon_batches();
+      pulse_reset(RESET_MIN, 1'b0);
+      $display("reset %0d: rst_n low at edges %0d to %0d, after the failed batch", reset_count, rise_edge - RESET_MIN,
+               rise_edge - 1);
+      while (lane_busy) @(negedge clk);
+    end else begin
+      $display("batch %0d, first words at edge %0d (%s edge after the lane left reset): pass", b, start + 1, which);
+    end
+  endtask
+
+  task automatic run_reset_random();
+    point_t points [10] = '{POINT_SEND, POINT_DRAIN, POINT_ACCUMULATE, POINT_CLEAR, POINT_IDLE, POINT_SEND,
+                            POINT_ACCUMULATE, POINT_DRAIN, POINT_CLEAR, POINT_DRAIN};
+    random_drain_ready = 1'b1;
+
+    // from the power-up state: rst_n has been low since time zero
+    repeat (RESET_MIN) @(negedge clk);
+    rst_n = 1'b1;
+    rise_edge = cycle + 1;
+    $display("reset 0: rst_n low at edges 1 to %0d, from the power-up state", rise_edge - 1);
+    reset_checks = 1'b1;
+    clean_batch(0, 1'b1);
+
+    for (int i = 0; i < 10; i++) begin
+      bit first_edge;
+      first_edge = (i % 2) == 0;
+      if (points[i] == POINT_CLEAR || points[i] == POINT_IDLE) begin
+        pulse_reset(RESET_MIN, random_below(4) != 0);
+        $display("reset %0d: rst_n low at edges %0d to %0d, lane idle", reset_count, rise_edge - RESET_MIN,
+                 rise_edge - 1);
+      end
+      if (points[i] != POINT_IDLE) begin
+        interrupted_batch(1 + 2 * i, points[i], points[i] == POINT_CLEAR, first_edge);
+      end
+      clean_batch(2 + 2 * i, first_edge);
+    end
+
+    $display("edges with rst_n low after power-up: %0d", reset_edges);
+    $display("of these, act_ready or grd_ready high at %0d, ldr_valid high at %0d, lane_busy low at %0d", ready_in_reset,
+             drain_in_reset, idle_in_reset);
+    $display("clean batches failed: %0d of %0d sent from the first edge after the lane left reset, %0d of %0d from the second",
+             batches_failed[0], batches_first_edge[0], batches_failed[1], batches_first_edge[1]);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -556,11 +805,13 @@ module wge_lane_tb;
     random_state ^= seed * 32'h9E37_79B9;
     load_case(test_name);
 
-    // reset at the start of every run
+    // reset at the start of every run; the random reset run makes its own
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    wait_idle(1000);
+    if (test_name != "reset_random") begin
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      wait_idle(1000);
+    end
 
     case (test_name)
       "workload": begin
@@ -598,10 +849,16 @@ module wge_lane_tb;
       "reset": begin
         run_reset();
       end
+      "reset_random": begin
+        run_reset_random();
+      end
       default: begin
         run_whole_case();
       end
     endcase
+    if (random_drain_ready) begin
+      $display("most drain words after ldr_ready fell: %0d (at most %0d may arrive)", most_late_words, LATE_DRAIN);
+    end
     repeat (50) @(negedge clk);
     finish_run(1'b0);
   end
