@@ -102,18 +102,27 @@ proc scan_trace { block index } {
       utl::error FLW 971 "Scan reorder: chain $index reaches [llength $next] scan inputs from net [$net getName]."
     }
     lassign [lindex $next 0] kind object term buffers
-    lappend ::scan_reorder_buffers {*}$buffers
     switch $kind {
       port {
+        # The buffer that drives the output port stays, and the chain's new
+        # last register drives its input: sign-off wants a buffer at every
+        # port (lane-route-5 lost those of scan_out[0] and scan_out[3]).
+        if { [llength $buffers] > 0 } {
+          set term    [scan_single_input [lindex $buffers end]]
+          set buffers [lrange $buffers 0 end-1]
+        }
+        lappend ::scan_reorder_buffers {*}$buffers
         lappend stages [list port $object $term NULL]
         return $stages
       }
       register -
       latch {
+        lappend ::scan_reorder_buffers {*}$buffers
         set net [scan_output_net $object]
         set key [$object getName]
       }
       lane {
+        lappend ::scan_reorder_buffers {*}$buffers
         regexp {\[([0-9]+)\]} [[$term getMTerm] getName] -> pin_index
         set net [[$object findITerm "$::scan_reorder_out_port\[$pin_index\]"] getNet]
         set key "[$object getName]/[[$term getMTerm] getName]"
