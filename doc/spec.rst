@@ -368,16 +368,19 @@ M5, M6          0.12 um and 0.288 um straps, a pair every 5.4 um, in the top
 M7              0.544 um, a VDD and a VSS strap every 5.4 um over the top's
                 rows; over each lane a solid set of 0.544 um straps, VDD and
                 VSS alternating 0.616 um apart, landing on every M6 pin of
-                the lane with 15 V6 cuts
+                the lane with 28 V6 cuts at the least cut pitch
 M8              1.6 um, VDD and VSS alternating 2.7 um apart over the whole
-                die
-M9              columns of five 1.92 um straps 5 um apart, centred under each
-                bump column, VDD and VSS columns alternating every 25 um
+                die, phased so that every lane pin row lies within 1.24 um
+                of a strap of its own rail (the phase is found from the lane
+                master's M6 pins in both orientations)
+M9              columns of six 1.96 um straps 4.08 um apart, four under each
+                pad, centred under each bump column, VDD and VSS columns
+                alternating every 25 um
 ==============  ================================================================
 
 A lane's current leaves its M6 pins into the M7 straps above them and
-reaches M8 within 2.7 um. Signal pins on M5 keep 0.2 um clear of the M5
-straps, because the grid generator cuts a strap short where it meets a pin,
+reaches a strap of its rail on M8 within 1.24 um. Signal pins on M5 keep
+0.2 um clear of the M5 straps, because the grid generator cuts a strap short where it meets a pin,
 and the rows under the pin would then have no via up to M5. Signal pins on
 M4 whose 0.5 um length comes within 0.2 um of an M5 strap keep 0.06 um
 clear of the rails' y: the grid generator leaves out a rail's M2-M5 via

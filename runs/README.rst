@@ -149,6 +149,46 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 606,452 stock markers in 18 rules not judged)
      - 109,073
      - M4 pins clear of the rails' via stacks; SIGNOFF PASS (recorded), drop 1.36/1.49%, stacked 2.80/2.92%; see wge_fifth_route.rst
+   * - lane-route-4
+     - wge_lane
+     - GDS, ECO; no sign-off
+     - -22.0 (final report), +6.7 after the ECO (flow)
+     - 0 after the ECO
+     - +9.7 (flow)
+     - 0
+     - not run
+     - 9,487.5
+     - stream data registers without enable; chains reordered behind the tree; lane ECO stage added; 2,701 hold buffers (11.5%); see wge_sixth_route.rst
+   * - lane-route-5
+     - wge_lane
+     - GDS, sign-off
+     - +8.4
+     - 0
+     - +6.3
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (36 of 110)
+     - 9,487.5
+     - outputs reset from the rst_n port; SIGNOFF FAIL on electrical only (scan_out[0] and [3] without port buffer, lost in the reorder)
+   * - lane-route-6
+     - wge_lane
+     - GDS, sign-off
+     - +9.3
+     - 0
+     - +5.7
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (36 of 110; 7,327 stock markers in 14 rules not judged)
+     - 9,487.5
+     - reorder keeps the port buffers; SIGNOFF PASS (recorded), drop 1.69/1.63%, 1,722 hold buffers (7.4%); see wge_sixth_route.rst
+   * - top-route-7
+     - wge
+     - GDS, ECO, sign-off
+     - +24.9
+     - 0
+     - +4.4
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 625,632 stock markers in 18 rules not judged)
+     - 109,073
+     - chains reordered behind the tree, lanes balanced to their mean, new grid; SIGNOFF FAIL on one clock pin's slew (122.7 ps at TT); 2,617 hold buffers (10.7%); drop 1.19/1.245%; see wge_sixth_route.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -170,6 +210,10 @@ less the 172.638 x 126.360 um notch.
 * ``wge_fifth_route.rst``: the ECO's routing (clock nets' non-default
   rules) and dont-use cells, the sign-off of top-route-5 after its ECO, and
   top-route-6 with the clock pin off the rail's via stack.
+* ``wge_sixth_route.rst``: the hold repair volume and its causes, the
+  scan chains reordered behind the tree, the lanes balanced to their mean
+  insertion, the lane's ECO stage and the clock nets' routing rule, the
+  lane's reset at its ports, the top's grid attempts, and top-route-7.
 * ``wge_lane_first_route.rst``: the lane's clock tree, register-file
   clocks, hold margin, routing and sign-off over its three layouts.
 * ``wge_lane/``: the lane's timing by stage, global-route congestion, worst
@@ -182,3 +226,7 @@ less the 172.638 x 126.360 um notch.
 * ``wge_route6/``: the same for top-route-6, with the sign-off items of
   the slack, electrical, ir and clocks checks, flat timing and the scan
   flush.
+* ``wge_route7/`` and ``wge_lane_route6/``: flow summaries of top-route-7
+  and lane-route-6 by stage (tree, global route, final report before and
+  after the ECO, cells), and their sign-off verdict lines; ``wge_route7/``
+  also holds flat timing, IR shares and the scan flush.
