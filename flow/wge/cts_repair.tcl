@@ -310,6 +310,47 @@ foreach chain $lane_chains {
     $pin_name $pads $arrival [expr { $arrival + $insertion }] $top_mean]
 }
 
+# -----------------------------------------------------------------------------
+# Clock sinks far from their drivers
+# -----------------------------------------------------------------------------
+# The tree builder can leave a sink on a trunk net far from its driver:
+# top-route-7 had a register 137 um from its BUFx16f, and its clock pin
+# read 122.7 ps of slew at TT against sign-off's 60 ps. Such a sink gets a
+# buffer halfway along. Sinks up to 86 um away met the limit there.
+set far_sink [expr {100 * $dbu}]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "NULL" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] sink_x sink_y
+  if { abs($driver_x - $sink_x) + abs($driver_y - $sink_y) <= $far_sink } {
+    continue
+  }
+  incr far_buffers
+  set sink_net [add_net clk_far_sink_$far_buffers]
+  $clock_pin disconnect
+  $clock_pin connect $sink_net
+  add_buffer clk_far_sink_buffer_$far_buffers [expr { ($driver_x + $sink_x) / 2 }] \
+    [expr { ($driver_y + $sink_y) / 2 }] $net $sink_net
+}
+utl::info FLW 946 "$far_buffers clock sinks more than 100 um from their drivers got a buffer halfway."
+
 # The new buffers sit on their ideal places until legalised.
 global_connect
 detailed_placement
