@@ -56,8 +56,16 @@ Open items beside the pending list:
   session with both corners gives a divided clock the slow latency at FF.
   Balancing `cnv_clk` by clocking the divider early would move the same
   hold repair to the divider's fan-out.
+* The top's tree stage now buffers any clock sink more than 100 um from
+  its driver (commit 7034c09), which on top-route-7's tree-stage
+  database buffers exactly the failing register; no flow run has used it
+  yet, so the pending row stands.
 * The flow times new ECO nets without wire parasitics (EST-0027); the
   sign-off run confirms them.
+* The specification's section 11 and the integration notes still give
+  several figures of earlier runs (top-route-6, lane-route-3), each named
+  with its run; the port-budget table of the interface specification
+  (9.5) is from lane-route-3 and top-route-6.
 * A `signoff run --only ir` of the top with its output outside
   `build/signoff` gave the lanes no power and no note; the full runs here
   read the lane's power from its own run.
