@@ -17,8 +17,11 @@ the hardened lane ``wge_lane``, the shared top logic and the analog team's
 ``wge_sensor`` macro. The same block ships unchanged in each of the four
 cores.
 
-Both levels are signed off: the lane on lane-route-3 (commit 00b32aa) and
-the block on top-route-6 (commit e0fb1bf), each with SIGNOFF PASS. The
+The lane passes its full sign-off run on lane-route-6 (commit 291b694).
+The block's run on top-route-7 (commit b73dd73) fails on one register's
+clock-pin slew (section 12); the last block run that passed is top-route-6
+(commit e0fb1bf), with the lane of lane-route-3, and its figures are kept
+below where they are named. The
 ports, registers and reset are specified in the Briarwood-WGE interface
 specification. The floorplan, clocking and power are in the Briarwood-WGE
 design specification, which these notes cite by section.
@@ -71,7 +74,7 @@ below.
      - the repository's ``views/``
    * - ``timing/flat_sta/``
      - flat timing reports and logs across both levels
-     - ``make flat-sta`` on top-route-6 and lane-route-3
+     - ``make flat-sta`` on top-route-6 and lane-route-3 (collected last); top-route-7 and lane-route-6 in the runs' records
    * - ``timing/sdc_check.txt``, ``timing/lane_budgets_*.txt``
      - the SDC check (section 9) and the lane budgets (interface
        specification, section 9.5)
@@ -186,16 +189,16 @@ on top-route-6 with this rail apart.
 -----------------
 
 Power comes from the workload run of the top bench (``test=workload``, 50%
-density, functional mode) at the typical corner, on top-route-6. It is
+density, functional mode) at the typical corner, on top-route-7. It is
 listed below.
 
 =====================================  ============  =====================================
 Part                                   Power         Source
 =====================================  ============  =====================================
-eight lanes                            413.3 mW      51.66 mW each, lane-route-3's own run
+eight lanes                            414.3 mW      51.79 mW each, lane-route-6's own run
 sensor                                 0.1 mW        the requirements' figure
-top logic and clock tree               6.3 mW        top-route-6 (clock 3.7 mW)
-engine, ``func``                       419.7 mW      top-route-6
+top logic and clock tree               6.1 mW        top-route-7 (clock 3.6 mW)
+engine, ``func``                       420.5 mW      top-route-7
 engine, ``shift``                      not measured  no shift-mode activity was run
 =====================================  ============  =====================================
 
@@ -213,14 +216,14 @@ are listed below.
 =================  ===========  ===========  ===========  ========================
 Rail               Lane         Top          Stacked      Run
 =================  ===========  ===========  ===========  ========================
-``VDD``            1.44%        1.36%        2.80%        lane-route-3, top-route-6
-``VSS``            1.42%        1.49%        2.92%        lane-route-3, top-route-6
-``VDD_SNS``                     0.04%                     top-route-6
-``VSS_SNS``                     0.49%                     top-route-6
+``VDD``            1.69%        1.19%        2.88%        lane-route-6, top-route-7
+``VSS``            1.63%        1.25%        2.87%        lane-route-6, top-route-7
+``VDD_SNS``                     0.04%                     top-route-7
+``VSS_SNS``                     0.49%                     top-route-7
 =================  ===========  ===========  ===========  ========================
 
 The stacked drops meet 3% and the sensor rail meets 2%. The top's own drop
-is above its 1.2% share (section 12). The chip's drop ahead of the pads is
+on ``VSS`` is above its 1.2% share (section 12). The chip's drop ahead of the pads is
 outside these figures.
 
 6. Clocks and port timing
@@ -349,8 +352,9 @@ sequential Liberty as it is: with ``SE`` held at 1, the condition
 ``when : "(ENA) + (!ENA * SE)"`` on the clock gates' falling ``CLK`` to
 ``GCLK`` arc disables the gate's clock arcs. Sign-off removes that condition
 from its copies of the kit's views, and so do the hand-off scripts
-(``scripts/handoff/kit_liberty.tcl``). Timing ``shift`` mode with the kit's
-views unchanged leaves most registers unclocked.
+(``scripts/handoff/kit_liberty.tcl``), and so does ``make flat-sta``.
+Timing ``shift`` mode with the kit's views unchanged leaves most registers
+unclocked.
 
 10. Lane views and budgets
 ==========================
@@ -375,9 +379,9 @@ The figures below rest on models or samples rather than on a full check.
   each figure of its views with its source, the requirements' converter
   figures or the project's own assumption (the rising-edge arcs of 100, 60
   and 35 ps and the 1.0 ns and 0.5 ns window on ``EN`` and ``SEL``).
-* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-6 and
-  36 of the lane's 110 on lane-route-3. Markers in rules that stock blocks
-  break too (606,452 in 18 rules on the block, 7,504 in 14 on the lane)
+* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-7 and
+  36 of the lane's 110 on lane-route-6. Markers in rules that stock blocks
+  break too (625,632 in 18 rules on the block, 7,327 in 14 on the lane)
   were not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and traced the lanes and the sensor
@@ -388,26 +392,25 @@ The figures below rest on models or samples rather than on a full check.
 12. Open items
 ==============
 
-Both levels pass their full sign-off runs. The items below are open.
+The lane passes its full sign-off run (lane-route-6). The items below are
+open.
 
-* The block's own static drop is 1.36% on ``VDD`` and 1.49% on ``VSS``,
-  above its 1.2% share (top-route-6). With the lane's 1.44% and 1.42%
-  (lane-route-3) added, the worst points stay under 3% (2.80% and 2.92%).
-* The flat timing reports of ``shift`` mode come from the kit's sequential
-  views as they are (section 9), so they time only the registers that no
-  clock gate drives: 504 of the top's ``clk`` register pins and 1632 of the
-  lanes', against 6426 and 23288 in ``func`` (top-route-6). Their shift hold
-  figures (37.8 ps at SS, 12.4 ps at FF) are not those of the whole block.
-  Sign-off's ``shift`` figures, 17.3 ps at SS and 3.7 ps at FF, cover every
-  register but time the lanes by their model.
+* The block's sign-off run on top-route-7 fails on one clock pin: 122.7 ps
+  of slew at TT (limit 60 ps) at ``u_foot7.lane_busy_seen``, which the
+  tree builder hung on a trunk net 137 um from its driver. The tree stage
+  now buffers such sinks; no run has used that yet.
+* The block's own static drop on ``VSS`` is 1.245%, above its 1.2% share
+  (top-route-7, ``VDD`` 1.190%). With the lane's 1.69% and 1.63%
+  (lane-route-6) added, the worst points stay under 3% (2.88% and 2.87%).
+* Flat timing on top-route-7 and lane-route-6 (every register, both
+  modes): setup +3.8 ps at SS, hold +14.4 ps at SS and +1.5 ps at FF, on
+  lane 1's drain words into its drain queue.
+* The hand-off views, the SDC check and the lane budget table (section
+  9.5 of the interface specification) were made on top-route-6 and
+  lane-route-3, and have not been collected again for the new runs.
 * Shift-mode power was not measured.
-* Three lane mutants survive the benches (lane: 29 of 30 and 18 of 20,
-  after commit e705fb3), listed in the README.
-* The lane bench checks that at most 8 drain words follow a fall of
-  ``ldr_ready``. The lane's own bound of 4 is not checked by a bench.
-* The reset run does not apply a pulse shorter than the minimum, and does not
-  reset one domain alone at each point of a crossing. The sensor run enables
-  the sensor at 34 points of the divider period without showing that each
-  phase is hit.
+* Three lane mutants survive the benches (29 of 30 and 18 of 20). One is
+  proved equivalent to the design; the proofs of the other two were
+  undecided after an hour each.
 * The sensor's layout is the analog team's and is not in the GDS. Its
   views rest on the figures listed in section 11.
