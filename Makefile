@@ -86,17 +86,20 @@ ci-checks: ci-place
 # and the project's own checks on the final layouts. The checks wait for
 # both sign-off runs, whose reports they read, so make -j cannot start
 # them early.
-SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_OUT  := $(BUILD)/signoff
+# Cores of each sign-off run, and extra flags (--record, --release)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-lane signoff-top
 
 signoff: signoff-lane signoff-top checks
 
 signoff-lane: lane
-	signoff run signoff/wge_lane.toml --out $(SIGNOFF_OUT)/wge_lane
+	signoff run signoff/wge_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/wge_lane
 
 signoff-top: top signoff-lane
-	signoff run signoff/wge.toml --out $(SIGNOFF_OUT)/wge
+	signoff run signoff/wge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/wge
 
 checks: signoff-lane signoff-top
 
