@@ -272,15 +272,35 @@ handoff-demo:
 # Proofs
 # =============================================================================
 # Equivalence of the lane's surviving mutants with the design (formal/),
-# outside CI. Each task has a one-hour time-out, and an undecided task fails.
+# outside CI. An undecided task fails. window_read assumes what act_headers
+# proves, so it counts only when act_headers passes. The cover task reports
+# whether the hazard compare at window entry 4 is reached within its depth;
+# it fails on a time-out, or when its first cover, which only shows that
+# the depth reaches the situation, stays unreached.
 FORMAL_WORK  := $(BUILD)/formal
-FORMAL_TASKS := drain_read window_read hazard_entry
+FORMAL_TASKS := drain_read act_headers window_read hazard_entry
+FORMAL_COVER := hazard_entry_cover
 
 .PHONY: formal-lane
 formal-lane:
 	@mkdir -p $(FORMAL_WORK)
-	@failed=0; for task in $(FORMAL_TASKS); do \
+	@failed=0; for task in $(FORMAL_TASKS) $(FORMAL_COVER); do \
 	  ( cd $(ROOT)/formal && sby -f -d $(FORMAL_WORK)/$$task wge_lane_mutants.sby $$task ) > $(FORMAL_WORK)/$$task.log 2>&1; \
-	  if grep -q 'DONE (PASS' $(FORMAL_WORK)/$$task.log; then echo "PASS   formal $$task"; \
-	  else echo "FAIL   formal $$task: $$(grep -m 1 'DONE' $(FORMAL_WORK)/$$task.log)"; failed=1; fi; \
-	done; exit $$failed
+	done; \
+	for task in $(FORMAL_TASKS); do \
+	  if ! grep -q 'DONE (PASS' $(FORMAL_WORK)/$$task.log; then \
+	    echo "FAIL   formal $$task: $$(grep -m 1 'DONE' $(FORMAL_WORK)/$$task.log)"; failed=1; \
+	  elif [ $$task = window_read ] && ! grep -q 'DONE (PASS' $(FORMAL_WORK)/act_headers.log; then \
+	    echo "FAIL   formal window_read: passes only on the act_headers assumption, which is not proved"; failed=1; \
+	  else echo "PASS   formal $$task"; fi; \
+	done; \
+	log=$(FORMAL_WORK)/$(FORMAL_COVER).log; \
+	if grep -q 'DONE (PASS\|DONE (FAIL' $$log; then \
+	  depth=$$(grep -o -- ' -t [0-9]*' $$log | head -n 1 | tr -dc '0-9'); \
+	  grep 'engine_0: *##.*[Rr]eached cover statement' $$log \
+	    | sed "s/.*##[^A-Za-z]*//; s/^Unreached cover statement/Unreached within $$depth steps (bounded): cover statement/; s/^/COVER  formal $(FORMAL_COVER): /"; \
+	  if ! grep -q 'Reached cover statement' $$log; then \
+	    echo "FAIL   formal $(FORMAL_COVER): the depth does not reach entry 4 with a group in M2"; failed=1; \
+	  fi; \
+	else echo "FAIL   formal $(FORMAL_COVER): $$(grep -m 1 'DONE' $$log)"; failed=1; fi; \
+	exit $$failed

@@ -6,9 +6,9 @@
 // entry_hazard, e = 4, s = 0, q = 0). Entry 4 decides an issue only while a
 // row runs with the window offset at 1, 2 or 3 and the entry holds a valid
 // candidate. The proof asserts that the term is false in every such cycle,
-// so the mutant issues exactly as the design does. The same assertion is
-// the cover of that compare: it fails if the compare can ever decide. The
-// start excludes a matcher already inside a row, as a start of zeros does.
+// so the mutant issues exactly as the design does. The hazard_entry_cover
+// task covers the same compare within a bounded depth. The start excludes
+// a matcher already inside a row, as a start of zeros does.
 module wge_lane_hazard_entry_proof (
   input logic        clk,
   input logic        rst_n,

@@ -9,6 +9,10 @@
 // these equals the design's and asserts it wherever they are used: the
 // loader takes the output only in the cycle after its own read, and a data
 // word reaches a multiplier only for an issued product.
+//
+// The invariants below make the proof inductive. The buffer contents are
+// free, and a captured header is assumed whole. That assumption is the
+// act_headers lemma, so this proof holds only once act_headers passes.
 module wge_lane_window_read_proof (
   input logic        clk,
   input logic        rst_n,
@@ -25,20 +29,28 @@ module wge_lane_window_read_proof (
 );
 
   localparam int PRODUCTS = 4;
+  localparam int SLOTS    = 3;
 
   wge_lane_formal lane (.*);
 
   // same_output: the buffer's output register; same_word: data window words
   logic       same_output = 1'b1;
   logic [1:0] same_word = 2'b11;
+  logic [1:0] same_word_next;
+
+  always_comb begin
+    if (lane.dut.u_matcher.issue_first) begin
+      same_word_next = 2'b11;
+    end else if (lane.dut.u_matcher.issue_advance) begin
+      same_word_next = {same_output, same_word[1]};
+    end else begin
+      same_word_next = same_word;
+    end
+  end
 
   always_ff @(posedge clk) begin
     same_output <= lane.dut.u_act_loader.ram_rd_en;
-    if (lane.dut.u_matcher.issue_first) begin
-      same_word <= 2'b11;
-    end else if (lane.dut.u_matcher.issue_advance) begin
-      same_word <= {same_output, same_word[1]};
-    end
+    same_word   <= same_word_next;
   end
 
   always_comb begin
@@ -50,6 +62,212 @@ module wge_lane_window_read_proof (
         if (lane.dut.u_matcher.issue_valid[m] && lane.dut.u_matcher.issue_offset[k]) begin
           assert (same_word[(k + m) / 4]);
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Captured headers are whole (the act_headers lemma)
+  // ==========================================================================
+  function automatic logic words_match(input logic [5:0] count, input logic [3:0] words);
+    words_match = (count <= 6'd32) && ({3'd0, words} == 7'(({1'b0, count} + 7'd3) >> 2));
+  endfunction
+
+  logic rst;
+
+  assign rst = lane.dut.rst;
+
+  always_comb begin
+    if (!rst && lane.dut.u_act_loader.capture_header) begin
+      assume (words_match(lane.dut.u_act_loader.ram_rd_data[45:40], lane.dut.u_act_loader.ram_rd_data[51:48]));
+    end
+  end
+
+  // ==========================================================================
+  // Slot order in the loader
+  // ==========================================================================
+  function automatic logic [1:0] slot_after(input logic [1:0] slot, input logic [1:0] steps);
+    logic [2:0] sum;
+    sum        = {1'b0, slot} + {1'b0, steps};
+    slot_after = (sum >= 3'(SLOTS)) ? 2'(sum - 3'(SLOTS)) : sum[1:0];
+  endfunction
+
+  logic [1:0]       scan_slot;
+  logic [1:0]       scan_index;
+  logic [SLOTS-1:0] slot_busy;
+  logic [3:0]       slot_words [SLOTS];
+  logic [5:0]       slot_count [SLOTS];
+  logic [1:0]       slot_captured [SLOTS];
+  logic             pending;
+  logic [1:0]       pending_slot;
+  logic [1:0]       pending_index;
+  logic             retire_pending;
+  logic [1:0]       retire_slot;
+  logic [1:0]       take_slot;
+  logic [1:0]       current_slot;
+  logic [2:0]       state;
+  logic             running;
+
+  assign scan_slot      = lane.dut.u_act_loader.scan_slot;
+  assign scan_index     = lane.dut.u_act_loader.scan_index;
+  assign slot_busy      = lane.dut.u_act_loader.slot_busy;
+  assign pending        = lane.dut.u_act_loader.pending;
+  assign pending_slot   = lane.dut.u_act_loader.pending_slot;
+  assign pending_index  = lane.dut.u_act_loader.pending_index;
+  assign retire_pending = lane.dut.u_act_loader.retire_pending;
+  assign retire_slot    = lane.dut.u_act_loader.retire_slot;
+  assign take_slot      = lane.dut.u_act_loader.take_slot;
+  assign current_slot   = lane.dut.u_act_loader.current_slot;
+  assign state          = lane.dut.u_matcher.state;
+  assign running        = lane.dut.u_matcher.running;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_state
+    assign slot_words[s]    = lane.dut.u_act_loader.slot_words[s];
+    assign slot_count[s]    = lane.dut.u_act_loader.slot_count[s];
+    assign slot_captured[s] = lane.dut.u_act_loader.slot_captured[s];
+  end
+
+  // oldest: the busy slot that is freed next
+  logic [1:0] oldest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest <= 2'd0;
+    end else if (retire_pending) begin
+      oldest <= slot_after(oldest, 2'd1);
+    end
+  end
+
+  logic [1:0] busy_count;
+  logic [1:0] newest;
+
+  always_comb begin
+    busy_count = 2'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      busy_count = busy_count + {1'b0, slot_busy[s]};
+    end
+    newest = slot_after(oldest, busy_count - 2'd1);
+  end
+
+  function automatic logic fully_captured(input logic [1:0] slot);
+    fully_captured = {1'b0, slot_captured[slot]} > ((slot_words[slot] < 4'd2) ? slot_words[slot][2:0] : 3'd2);
+  endfunction
+
+  always_comb begin
+    if (!rst) begin
+      assert (oldest != 2'd3);
+      assert (scan_slot != 2'd3);
+      assert (take_slot != 2'd3);
+      assert (state <= 3'd4);
+
+      for (int k = 1; k < SLOTS; k++) begin
+        if (slot_busy[slot_after(oldest, 2'(k))]) begin
+          assert (slot_busy[slot_after(oldest, 2'(k - 1))]);
+        end
+      end
+      if (busy_count == 2'd0) begin
+        assert (scan_index == 2'd0);
+        assert (scan_slot == oldest);
+      end else if (scan_index != 2'd0) begin
+        assert (scan_slot == newest);
+      end else begin
+        assert (scan_slot == slot_after(newest, 2'd1));
+      end
+
+      // the slot under the scan has issued scan_index reads
+      if (scan_index != 2'd0) begin
+        assert ({1'b0, slot_captured[scan_slot]} + {1'b0, pending && (pending_slot == scan_slot)} == {1'b0, scan_index});
+        if (running) begin
+          assert (scan_slot != current_slot);
+        end
+        if (retire_pending) begin
+          assert (scan_slot != retire_slot);
+        end
+        if ((state == 3'd3) || (state == 3'd4)) begin
+          assert (scan_slot != take_slot);
+        end
+      end
+
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_busy[s]) begin
+          if (slot_captured[s] == 2'd0) begin
+            assert (pending && (pending_slot == 2'(s)) && (pending_index == 2'd0));
+          end else begin
+            assert (words_match(slot_count[s], slot_words[s]));
+          end
+        end
+      end
+
+      if (pending) begin
+        assert (pending_slot != 2'd3);
+        assert (slot_busy[pending_slot]);
+        assert (pending_index <= 2'd2);
+        assert (slot_captured[pending_slot] == pending_index);
+      end
+
+      if (retire_pending) begin
+        assert (retire_slot == oldest);
+        assert (slot_busy[oldest]);
+        assert (fully_captured(oldest));
+      end
+      if (running) begin
+        assert (!retire_pending);
+        assert (current_slot == oldest);
+        assert (slot_busy[oldest]);
+        assert (fully_captured(oldest));
+        assert (take_slot == slot_after(oldest, 2'd1));
+      end else begin
+        assert (take_slot == (retire_pending ? slot_after(oldest, 2'd1) : oldest));
+      end
+      if ((state == 3'd3) || (state == 3'd4)) begin
+        assert (!retire_pending);
+        assert (slot_busy[oldest]);
+        assert (fully_captured(oldest));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Matcher window against the current token
+  // ==========================================================================
+  // A row has consumed 4 * word_index + offset of the token's nonzeros, so
+  // the rest are in the window's second word only when the token has a
+  // word after word_index, and that word was read in the cycle the window
+  // last advanced.
+  logic [2:0] word_index;
+  logic [3:0] offset;
+  logic [5:0] remaining;
+  logic [5:0] current_count;
+  logic [3:0] current_words;
+  logic [1:0] offset_index;
+  logic [6:0] consumed;
+
+  assign word_index    = lane.dut.u_matcher.word_index;
+  assign offset        = lane.dut.u_matcher.offset;
+  assign remaining     = lane.dut.u_matcher.remaining;
+  assign current_count = lane.dut.u_matcher.current_count;
+  assign current_words = lane.dut.u_matcher.current_words;
+
+  always_comb begin
+    offset_index = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (offset[k]) begin
+        offset_index = offset_index | 2'(k);
+      end
+    end
+  end
+
+  assign consumed = {2'd0, word_index, 2'd0} + {5'd0, offset_index} + {1'b0, remaining};
+
+  always_comb begin
+    if (!rst && running) begin
+      assert ((offset == 4'b0001) || (offset == 4'b0010) || (offset == 4'b0100) || (offset == 4'b1000));
+      assert (words_match(current_count, current_words));
+      if (remaining != 6'd0) begin
+        assert (consumed == {1'b0, current_count});
+        assert (lane.dut.u_matcher.window_rd_en == ({1'b0, word_index} + 4'd3 <= current_words));
+        assert (same_word_next[0]);
+        assert (same_word_next[1] || ({1'b0, word_index} + 4'd1 >= current_words));
       end
     end
   end
