@@ -4,21 +4,21 @@ wge,bench_drain_cycles,1024
 wge,bench_products_per_cycle,4
 wge,bench_ready_after_reset_cycles,138
 wge,bench_sustained_cycles_per_token,96.86
-wge,cell_area_um2,4352.22
+wge,cell_area_um2,4381.63
 wge,core_area_um2,130887
 wge,die_area_um2,130887
 wge,excepted_endpoints,339
 wge,exceptions,19
-wge,hold_slack_ns,0.004394
+wge,hold_slack_ns,0.003786
 wge,max_delays_ns,1.0666
 wge,multicycles,30
 wge,period_ns,1.0666
-wge,power_mw,420.521
-wge,setup_slack_ns,0.02491
+wge,power_mw,420.413
+wge,setup_slack_ns,0.014628
 wge,synth_cells,18733
 wge,timed_endpoints,29412
 wge,token_cycles_at_4_products,80.86
-wge,wire_length_um,340245
+wge,wire_length_um,343933
 wge_lane,bench_cycles_per_token,74.69
 wge_lane,bench_drain_cycles,1024
 wge_lane,bench_products_per_cycle,4
