@@ -540,14 +540,14 @@ port gets 4.0 ns each way on the 10 ns shift clock.
 
 The table below gives the worst slack of each port group in functional
 mode. The lane's own figures come from its signed-off netlist and
-parasitics of lane-route-3, timed on its hand-off constraints, whose worst
-slack equals that of the sign-off run within 1 ps. The flat figures cover
-every path through the group's pins on any of the eight lanes, with both
-levels' signed-off netlists and parasitics of top-route-6 and lane-route-3.
-Their worst values equal the flat timing reports' worst slack through a lane
-pin (258.0 ps setup at SS, 13.3 ps hold at SS and 2.8 ps hold at FF). Both
-sets were measured by ``make handoff-collect``
-(``scripts/handoff/lane_budgets.tcl``). Slack is in ps.
+parasitics of lane-route-7, timed on its hand-off constraints, whose worst
+slack equals that of the sign-off run within 1 ps in functional mode. The
+flat figures cover every path through the group's pins on any of the eight
+lanes, with both levels' signed-off netlists and parasitics of top-route-8
+and lane-route-7. Their worst values equal the flat timing reports' worst
+slack through a lane pin (264.2 ps setup at SS, 23.8 ps hold at SS and
+12.0 ps hold at FF). Both sets were measured by ``make handoff-collect``
+(``scripts/handoff/lane_budgets.tcl``) at release 1.0. Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -562,76 +562,75 @@ sets were measured by ``make handoff-collect``
      - Flat hold, FF
    * - reset
      - ``rst_n``
-     - 24.2
-     - 24.9
-     - 381.1
-     - 239.3
-     - 116.0
+     - 18.1
+     - 15.9
+     - 305.6
+     - 218.4
+     - 94.2
    * - activation stream
      - ``act_valid``, ``act_data``
-     - 16.7
-     - 16.1
-     - 522.8
-     - 88.7
-     - 26.3
+     - 14.0
+     - 18.0
+     - 608.8
+     - 99.1
+     - 19.3
    * - gradient stream
      - ``grd_valid``, ``grd_data``
-     - 6.5
-     - 13.0
-     - 534.6
-     - 96.0
-     - 32.3
+     - 16.7
+     - 16.1
+     - 597.6
+     - 92.1
+     - 19.3
    * - drain ready
      - ``ldr_ready``
-     - 47.1
-     - 18.3
-     - 578.5
-     - 121.6
+     - 46.2
+     - 19.5
+     - 621.5
+     - 125.3
      - 42.8
    * - tile shape
      - ``cfg_rows``, ``cfg_cols``
-     - 31.4
-     - 15.7
-     - 258.0
-     - 205.0
-     - 78.6
+     - 18.4
+     - 15.8
+     - 326.8
+     - 143.7
+     - 53.3
    * - activation ready
      - ``act_ready``
-     - 91.7
-     - 58.0
-     - 658.2
-     - 64.8
-     - 21.9
+     - 17.9
+     - 84.6
+     - 587.2
+     - 141.4
+     - 53.2
    * - gradient ready
      - ``grd_ready``
-     - 109.0
-     - 49.1
-     - 669.2
-     - 75.7
-     - 23.8
+     - 88.9
+     - 60.1
+     - 610.3
+     - 81.2
+     - 33.0
    * - drain
      - ``ldr_valid``, ``ldr_data``
-     - 80.0
-     - 31.4
-     - 301.3
-     - 13.3
-     - 2.8
+     - 66.5
+     - 29.4
+     - 264.2
+     - 23.8
+     - 12.0
    * - busy
      - ``lane_busy``
      - 104.6
-     - 51.8
-     - 667.2
-     - 82.4
-     - 21.8
+     - 49.5
+     - 676.6
+     - 68.6
+     - 26.0
 
 A lane figure is the slack left inside the lane's share with the top's
 800 ps taken as used. A flat figure is the slack of the whole path, top
 and lane together. The lane's register files have a typical view only, so
 both sets are estimates (design specification, section 4.1). In
-``shift`` mode the flat reports of top-route-6 give a worst hold slack
-through a lane pin of 64.8 ps at SS and 21.8 ps at FF, and 9191.3 ps setup
-at SS, but see the integration notes, section 12, for the registers that
-those reports leave unclocked.
+``shift`` mode, with every register timed, the flat reports of top-route-8
+and lane-route-7 give a worst hold slack through a lane pin of 23.8 ps at
+SS and 12.0 ps at FF, and 5516.8 ps setup at SS.
 
 10. Requests that meet
 ======================

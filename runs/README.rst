@@ -189,6 +189,26 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 625,632 stock markers in 18 rules not judged)
      - 109,073
      - chains reordered behind the tree, lanes balanced to their mean, new grid; SIGNOFF FAIL on one clock pin's slew (122.7 ps at TT); 2,617 hold buffers (10.7%); drop 1.19/1.245%; see wge_sixth_route.rst
+   * - lane-route-7
+     - wge_lane
+     - GDS, sign-off (``make signoff`` from a clean clone at 6fdceb7)
+     - +9.3
+     - 0
+     - +5.7
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (36 of 110; 7,327 stock markers in 14 rules not judged)
+     - 9,487.5
+     - same final database as lane-route-6; SIGNOFF PASS (recorded), release run PASS; see release_1_0.rst
+   * - top-route-8
+     - wge
+     - GDS, ECO, sign-off (``make signoff`` from a clean clone at 6fdceb7)
+     - +14.6
+     - 0
+     - +3.8
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 619,925 stock markers in 18 rules not judged)
+     - 109,073
+     - far clock sinks buffered at the tree stage, placed against lane-route-7's views; SIGNOFF PASS (recorded); 2,909 hold buffers (11.8%); drop 1.19/1.245%; see release_1_0.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -230,3 +250,10 @@ less the 172.638 x 126.360 um notch.
   and lane-route-6 by stage (tree, global route, final report before and
   after the ECO, cells), and their sign-off verdict lines; ``wge_route7/``
   also holds flat timing, IR shares and the scan flush.
+* ``release_1_0.rst``: ``make signoff`` from a clean clone (lane-route-7
+  and top-route-8), its timeline and verdict lines, the project checks, the
+  release runs and the hand-off.
+* ``wge_route8/`` and ``wge_lane_route7/``: flow summaries of top-route-8
+  by stage, both levels' sign-off verdict lines, the project checks, flat
+  timing and IR shares (lane-route-7's flow summaries equal those in
+  ``wge_lane_route6/``).
