@@ -354,9 +354,12 @@ at TT give a setup slack 1.9 ps above sign-off's (5812.5 against
 5810.6 ps), so the check fails there, and ``make handoff-collect`` stopped
 at it. The remaining steps of the collection (flat reports, lane budgets,
 manifest) were then run from the commands that ``make -n
-handoff-collect`` prints. The likely cause is the reference register,
-which this session and sign-off's pick among registers equally near the
-mean, but that was not traced. The difference is on a path with 5.8 ns to
+handoff-collect`` prints. The cause is the reference register. The
+hand-off session picks a different register near the mean than sign-off
+did, at every lane corner. At TT it picks
+``g_slot[2].u_multiplier.product[26]``, where sign-off's effective SDC
+names ``ldr_ready_q``. The fix, not yet made, is to take sign-off's
+reference pins from its effective SDC. The difference is on a path with 5.8 ns to
 spare.
 
 ``make handoff-demo`` adds 20 ps to the ``drn_ready`` input delay of

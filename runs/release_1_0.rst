@@ -146,7 +146,11 @@ sensor views, and the flat timing reports.
   of ``wge_lane`` and one empty ``wge_sensor``.
 * The SDC check failed on one of twelve: ``wge_lane`` shift TT, setup WNS
   5812.542 ps against sign-off's 5810.611 ps (1.9 ps; the limit is 1 ps).
-  The other eleven agree within 0.7 ps. The collection stopped there. Its
+  The other eleven agree within 0.7 ps. The cause: at every lane corner
+  the hand-off session picks a different reference register for the mean
+  arrival than sign-off did (TT: ``g_slot[2].u_multiplier.product[26]``
+  against ``ldr_ready_q`` in sign-off's effective SDC). The collection
+  stopped there. Its
   remaining steps (flat reports, lane budgets, manifest) were run from the
   commands that ``make -n handoff-collect`` prints.
 * The manifest holds 65 files. Each view that a sign-off run lists among
