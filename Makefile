@@ -157,6 +157,7 @@ handoff_abstract = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 handoff_sdc = FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
                 HANDOFF_NETLIST=$(4) HANDOFF_SPEF=$(5)/$(call kit_corner,$(3)).spef HANDOFF_LIBS='$(6)' \
                 HANDOFF_RUN=$(7) HANDOFF_OUT=$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc \
+                HANDOFF_REFERENCE_SDC=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(call kit_corner,$(3))/effective.sdc \
                 sta -no_init -no_splash -threads $(HANDOFF_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_sdc.tcl \
                 > $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log 2>&1 \
               || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/sdc_$(1)_$(2)_$(3).log; exit 1; }

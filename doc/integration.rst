@@ -335,32 +335,27 @@ on top-route-8 and lane-route-7 are listed below, in ps.
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 Level, mode, corner          Setup WNS   Sign-off    Setup TNS   Hold WNS    Sign-off    Hold TNS
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
-``wge`` func SS              15.315      14.628      0           13.495      13.282      0
-``wge`` func TT              196.541     196.659     0           12.514      12.514      0
-``wge`` func FF              286.587     286.512     0           3.786       3.786       0
-``wge`` shift SS             887.697     887.697     0           11.645      11.431      0
+``wge`` func SS              14.628      14.628      0           13.282      13.282      0
+``wge`` func TT              196.659     196.659     0           12.514      12.514      0
+``wge`` func FF              286.511     286.512     0           3.786       3.786       0
+``wge`` shift SS             887.697     887.697     0           11.432      11.431      0
 ``wge`` shift TT             935.477     935.477     0           12.514      12.514      0
 ``wge`` shift FF             961.892     961.892     0           3.786       3.786       0
 ``wge_lane`` func SS         9.278       9.278       0           35.011      35.011      0
-``wge_lane`` func TT         87.387      87.749      0           20.615      20.615      0
-``wge_lane`` func FF         125.712     125.615     0           5.748       5.748       0
-``wge_lane`` shift SS        5741.687    5742.192    0           35.011      35.011      0
-``wge_lane`` shift TT        5812.542    5810.611    0           20.615      20.615      0
-``wge_lane`` shift FF        5851.123    5851.220    0           5.748       5.748       0
+``wge_lane`` func TT         87.750      87.749      0           20.615      20.615      0
+``wge_lane`` func FF         125.615     125.615     0           5.748       5.748       0
+``wge_lane`` shift SS        5742.192    5742.192    0           35.011      35.011      0
+``wge_lane`` shift TT        5810.612    5810.611    0           20.615      20.615      0
+``wge_lane`` shift FF        5851.220    5851.220    0           5.748       5.748       0
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Eleven of the twelve agree within 1 ps. The lane's ``shift`` constraints
-at TT give a setup slack 1.9 ps above sign-off's (5812.5 against
-5810.6 ps), so the check fails there, and ``make handoff-collect`` stopped
-at it. The remaining steps of the collection (flat reports, lane budgets,
-manifest) were then run from the commands that ``make -n
-handoff-collect`` prints. The cause is the reference register. The
-hand-off session picks a different register near the mean than sign-off
-did, at every lane corner. At TT it picks
-``g_slot[2].u_multiplier.product[26]``, where sign-off's effective SDC
-names ``ldr_ready_q``. The fix, not yet made, is to take sign-off's
-reference pins from its effective SDC. The difference is on a path with 5.8 ns to
-spare.
+All twelve agree within 0.001 ps. Each arrival is measured at the reference
+register that sign-off's effective SDC names for that level, mode and
+corner. The installation's procedure, run again in the hand-off session,
+picks the register nearest a mean that differs by a fraction of a ps, and
+so another register at most corners. A first collection on these layouts
+used those registers, and the lane's ``shift`` constraints at TT then read
+1.9 ps more setup slack than sign-off.
 
 ``make handoff-demo`` adds 20 ps to the ``drn_ready`` input delay of
 ``wge_func_slow.sdc`` and shows the check failing on it.

@@ -541,7 +541,7 @@ port gets 4.0 ns each way on the 10 ns shift clock.
 The table below gives the worst slack of each port group in functional
 mode. The lane's own figures come from its signed-off netlist and
 parasitics of lane-route-7, timed on its hand-off constraints, whose worst
-slack equals that of the sign-off run within 1 ps in functional mode. The
+slack equals that of the sign-off run within 1 ps in both modes. The
 flat figures cover every path through the group's pins on any of the eight
 lanes, with both levels' signed-off netlists and parasitics of top-route-8
 and lane-route-7. Their worst values equal the flat timing reports' worst
@@ -562,64 +562,64 @@ slack through a lane pin (264.2 ps setup at SS, 23.8 ps hold at SS and
      - Flat hold, FF
    * - reset
      - ``rst_n``
-     - 18.1
-     - 15.9
+     - 17.5
+     - 15.8
      - 305.6
      - 218.4
      - 94.2
    * - activation stream
      - ``act_valid``, ``act_data``
-     - 14.0
-     - 18.0
+     - 13.5
+     - 17.9
      - 608.8
      - 99.1
      - 19.3
    * - gradient stream
      - ``grd_valid``, ``grd_data``
-     - 16.7
-     - 16.1
+     - 16.2
+     - 16.0
      - 597.6
      - 92.1
      - 19.3
    * - drain ready
      - ``ldr_ready``
-     - 46.2
-     - 19.5
+     - 45.7
+     - 19.4
      - 621.5
      - 125.3
      - 42.8
    * - tile shape
      - ``cfg_rows``, ``cfg_cols``
-     - 18.4
+     - 17.9
      - 15.8
      - 326.8
      - 143.7
      - 53.3
    * - activation ready
      - ``act_ready``
-     - 17.9
-     - 84.6
+     - 18.4
+     - 84.7
      - 587.2
      - 141.4
      - 53.2
    * - gradient ready
      - ``grd_ready``
-     - 88.9
-     - 60.1
+     - 89.4
+     - 60.2
      - 610.3
      - 81.2
      - 33.0
    * - drain
      - ``ldr_valid``, ``ldr_data``
-     - 66.5
-     - 29.4
+     - 67.0
+     - 29.5
      - 264.2
      - 23.8
      - 12.0
    * - busy
      - ``lane_busy``
-     - 104.6
-     - 49.5
+     - 105.1
+     - 49.6
      - 676.6
      - 68.6
      - 26.0

@@ -136,23 +136,26 @@ all the same (section 6). Verdict lines:
 5. Hand-off
 ===========
 
-``make handoff-collect HANDOFF_CORES=4`` ran at f90200d on these builds
-(``runs/wge_route8/handoff/``). It wrote the engine's LEF, its
+``make handoff-collect HANDOFF_CORES=4`` ran on these builds twice: first
+at f90200d, then with the hand-off SDC fix below (its results are in
+``runs/wge_route8/handoff/``). It wrote the engine's LEF, its
 Liberty at SS, TT and FF, the hand-off SDC of both levels in each mode and
 corner, and the GDS cell list. It copied the GDS, netlists, SPEF, lane and
 sensor views, and the flat timing reports.
 
 * The GDS has one top cell, ``wge``, with 248 cells below it, 8 placements
   of ``wge_lane`` and one empty ``wge_sensor``.
-* The SDC check failed on one of twelve: ``wge_lane`` shift TT, setup WNS
-  5812.542 ps against sign-off's 5810.611 ps (1.9 ps; the limit is 1 ps).
-  The other eleven agree within 0.7 ps. The cause: at every lane corner
-  the hand-off session picks a different reference register for the mean
-  arrival than sign-off did (TT: ``g_slot[2].u_multiplier.product[26]``
-  against ``ldr_ready_q`` in sign-off's effective SDC). The collection
-  stopped there. Its
-  remaining steps (flat reports, lane budgets, manifest) were run from the
-  commands that ``make -n handoff-collect`` prints.
+* The first collection's SDC check failed on one of twelve: ``wge_lane``
+  shift TT, setup WNS 5812.542 ps against sign-off's 5810.611 ps (1.9 ps;
+  the limit is 1 ps). The cause: at every lane corner, the hand-off session
+  picked a different reference register for the mean arrival than sign-off
+  did (TT: ``g_slot[2].u_multiplier.product[26]`` against ``ldr_ready_q``
+  in sign-off's effective SDC). ``scripts/handoff/handoff_sdc.tcl`` now
+  reads sign-off's reference pin from its effective SDC. The second
+  collection (``runs/wge_route8/handoff/``) passed all twelve, within
+  0.001 ps, and ran end to end. Given an SDC that names no reference pin
+  (``sdc/wge_lane_shift.sdc`` itself), the script stops with "FAIL inputs
+  ... names no reference pin of clk" and writes nothing.
 * The manifest holds 65 files. Each view that a sign-off run lists among
   its inputs (12 files) matches the checksum that the run recorded.
 * The engine's Liberty gives ``clk`` a ``min_clock_tree_path`` above its
@@ -212,8 +215,6 @@ Also open:
 * ``cnv_clk`` is not balanced with the registers that feed the sensor's EN
   and SEL. The ECO checks their hold at SS and needed no buffer. Its
   two-corner repair leaves the divided clocks out.
-* The hand-off SDC check fails on the lane's shift constraints at TT
-  (1.9 ps; pending row ``handoff_sdc``).
 * The engine Liberty's clock-tree arcs are the wrong way round (section
   5).
 * ``make formal-lane`` was not run end to end in this session (over an

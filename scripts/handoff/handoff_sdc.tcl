@@ -11,6 +11,9 @@
 #   HANDOFF_RUN      name of the run that made the layout, for the header
 #   HANDOFF_OUT      the SDC to write
 #   KIT_LIBERTY_DIR  folder for the kit's sequential views (kit_liberty.tcl)
+#   HANDOFF_REFERENCE_SDC  sign-off's effective SDC of this level, mode and
+#                    corner: its reference pins replace the ones that this
+#                    session's procedure picks
 # The mode file and the files it sources are copied into one file. The
 # port budgets there count from the clock arrival at a reference register,
 # which the sign-off installation's procedure picks; here each arrival is
@@ -18,6 +21,13 @@
 
 source [file join [file dirname [info script]] .. check_lib.tcl]
 source [file join [file dirname [info script]] kit_liberty.tcl]
+
+proc read_lines {path} {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  return [split $text "\n"]
+}
 
 set root    [file normalize [file join [file dirname [info script]] .. ..]]
 set title   "handoff_sdc"
@@ -59,6 +69,39 @@ set ::clock_tree_built 1
 read_sdc $sdc
 if {![array exists ::clock_arrival::chosen]} {
   cannot_run $title "$sdc asked for no clock arrival"
+}
+
+# The procedure picks the register nearest the mean arrival, and this
+# session's mean differs from sign-off's by a fraction of a ps, so it can
+# pick another register whose early and late arrivals differ (lane-route-7,
+# shift TT: 1.9 ps). The reference pin that sign-off used is read from its
+# effective SDC, one per clock; a clock with none there, or with more than
+# one, stops the run.
+if {[info exists ::env(HANDOFF_REFERENCE_SDC)]} {
+  set reference_sdc [required_file $title $::env(HANDOFF_REFERENCE_SDC)]
+  set references [dict create]
+  foreach line [read_lines $reference_sdc] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    if {![dict exists $references $clock]} {
+      cannot_run $title "$reference_sdc names no reference pin of $clock"
+    }
+    set names [dict keys [dict get $references $clock]]
+    if {[llength $names] != 1} {
+      cannot_run $title "$reference_sdc names [llength $names] reference pins of $clock: $names"
+    }
+    set pin [get_pins [lindex $names 0]]
+    if {[llength $pin] != 1} {
+      cannot_run $title "no pin [lindex $names 0] in the netlist"
+    }
+    unset ::clock_arrival::chosen($key)
+    set ::clock_arrival::chosen($clock,[lindex $names 0]) $pin
+    note reference "$clock: sign-off's [lindex $names 0] (this session's procedure picked $label)"
+  }
 }
 
 # Early and late arrival of the rising edge at each reference register, as
