@@ -34,7 +34,10 @@ only: "nothing fails under the pending row wge:clocks:slew/*: remove the
 row". The tree stage's new buffer for far clock sinks (commit 7034c09) had
 removed the slew miss that the row listed, and a pending row that covers
 nothing is itself a failure. The run was stopped there, at 15:52, and the
-row was removed (commit d585c5d, which changes only ``signoff/pending``).
+row was removed (commit d585c5d, which changes only ``signoff/pending``;
+the one commit between, b430423, changes the formal proofs and the
+Makefile's ``formal-lane`` target, which neither the flow nor sign-off
+reads).
 ``make -n signoff`` in the same checkout at d585c5d then listed only the
 two sign-off runs and the project checks: no flow stage was out of date.
 ``make -k signoff SIGNOFF_ARGS=--record`` ran from 15:51.

@@ -17,7 +17,9 @@ and top-route-8). Both levels gave **SIGNOFF PASS**, with the die-area goals met
 
 * The top's first sign-off at 6fdceb7 failed on one item: a pending row that
   no longer covered any miss, since the clock-slew fix had worked.
-* Commit d585c5d removed that row and changed nothing else.
+* Commit d585c5d removed that row. Between 6fdceb7 and d585c5d the only
+  other commit is b430423, to the formal proofs and the Makefile's
+  `formal-lane` target, which no flow stage or sign-off check reads.
 * `make signoff` then ran again in the same checkout. It rebuilt no flow
   stage (`make -n` listed only the sign-off runs and the checks).
 
