@@ -373,9 +373,9 @@ M8              1.6 um, VDD and VSS alternating 2.7 um apart over the whole
                 die, phased so that every lane pin row lies within 1.24 um
                 of a strap of its own rail (the phase is found from the lane
                 master's M6 pins in both orientations)
-M9              columns of six 1.96 um straps 4.08 um apart, four under each
-                pad, centred under each bump column, VDD and VSS columns
-                alternating every 25 um
+M9              columns of eight 1.96 um straps 3.125 um apart, six under
+                each pad, centred under each bump column, VDD and VSS
+                columns alternating every 25 um (one even pattern)
 ==============  ================================================================
 
 A lane's current leaves its M6 pins into the M7 straps above them and

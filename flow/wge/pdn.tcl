@@ -48,11 +48,9 @@ set sensor_x1  [expr {[$sensor_box xMax] / double($dbu)}]
 set sensor_y1  [expr {[$sensor_box yMax] / double($dbu)}]
 
 # Rail geometry: each sensor pad carries four 1.6 um M9 and M8 straps 4 um
-# apart under its square, like a core pad, and two M7 straps down to the
-# sensor's pins. The core mesh keeps 2 um from all of it.
+# apart under its square, and two M7 straps down to the sensor's pins. The core mesh keeps 2 um from all of it.
 set pad_half       [expr {$bump_pad / 2.0}]
 set strap_offsets  {-6.0 -2.0 2.0 6.0}
-set column_offsets {-10.2 -6.12 -2.04 2.04 6.12 10.2}
 set column_width   1.96
 set mesh_width     1.6
 set rail_m7_width  0.544
@@ -204,17 +202,19 @@ utl::info FLW 965 [format "wge pdn: M8 VDD straps at %.3f um modulo %.1f um, pin
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset [expr {$m8_phase / double($dbu)}] -starts_with POWER
 
-# M9 in columns under the bump pads: each rail's column is six 1.96 um
-# straps 4.08 um apart (22.36 um in all), centred on its pads' x, so that
-# VDD and VSS columns alternate every 25 um with 2.64 um between them. Four
-# straps of each column lie under the pad. (pdngen drops a strap that stands
-# 2 um or less from one of another strap command, and the deck allows M9 up
-# to 2 um wide.)
-foreach offset $column_offsets {
-  set centre [expr {$lattice_step + $offset}]
-  add_pdn_stripe -grid core -layer M9 -width $column_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2.0 - $column_width}] -offset $centre -starts_with POWER
+# M9 in columns under the bump pads: eight 1.96 um straps of each rail,
+# 3.125 um apart, centred on its pads' x, so that VDD and VSS columns
+# alternate every 25 um and the whole layer is one even pattern. Six straps
+# of each column lie under the pad. All straps come from one command, since
+# pdngen drops a strap that stands 2 um or less from one of another command.
+set m9_nets {}
+foreach net {VDD VSS} {
+  lappend m9_nets {*}[lrepeat 8 $net]
 }
+set m9_pitch [expr {$bump_pitch / [llength $m9_nets]}]
+add_pdn_stripe -grid core -layer M9 -width $column_width -pitch $bump_pitch \
+  -spacing [expr {$m9_pitch - $column_width}] -offset [expr {$lattice_step - 3.5 * $m9_pitch}] \
+  -nets $m9_nets
 
 # Via pitches that the ASAP7 deck accepts between the upper layers
 add_pdn_connect -grid core -layers {M1 M2}
