@@ -9,16 +9,16 @@ wge,core_area_um2,130887
 wge,die_area_um2,130887
 wge,excepted_endpoints,339
 wge,exceptions,19
-wge,hold_slack_ns,0.003786
+wge,hold_slack_ns,0.004827
 wge,max_delays_ns,1.0666
 wge,multicycles,30
 wge,period_ns,1.0666
 wge,power_mw,420.413
-wge,setup_slack_ns,0.014628
+wge,setup_slack_ns,0.022096
 wge,synth_cells,18733
 wge,timed_endpoints,29412
 wge,token_cycles_at_4_products,80.86
-wge,wire_length_um,343933
+wge,wire_length_um,343923
 wge_lane,bench_cycles_per_token,74.69
 wge_lane,bench_drain_cycles,1024
 wge_lane,bench_products_per_cycle,4
