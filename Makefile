@@ -291,8 +291,8 @@ formal-lane:
 	for task in $(FORMAL_TASKS); do \
 	  if ! grep -q 'DONE (PASS' $(FORMAL_WORK)/$$task.log; then \
 	    echo "FAIL   formal $$task: $$(grep -m 1 'DONE' $(FORMAL_WORK)/$$task.log)"; failed=1; \
-	  elif [ $$task = window_read ] && ! grep -q 'DONE (PASS' $(FORMAL_WORK)/act_headers.log; then \
-	    echo "FAIL   formal window_read: passes only on the act_headers assumption, which is not proved"; failed=1; \
+	  elif [ $$task = window_read -o $$task = hazard_entry ] && ! grep -q 'DONE (PASS' $(FORMAL_WORK)/act_headers.log; then \
+	    echo "FAIL   formal $$task: passes only on the act_headers assumption, which is not proved"; failed=1; \
 	  else echo "PASS   formal $$task"; fi; \
 	done; \
 	log=$(FORMAL_WORK)/$(FORMAL_COVER).log; \

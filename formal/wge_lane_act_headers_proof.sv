@@ -4,9 +4,11 @@
 // The loader finds each header from the one before it (base + 1 + words)
 // and never decodes the stream itself. This lemma shows that every word it
 // captures as a header was written as a header by the counter, so its
-// nonzero count is at most 32 and its word count is the nonzero count
-// divided by four, rounded up. The window_read proof assumes exactly that
-// capture property and leaves the buffer contents free.
+// nonzero count is the number of ones in its bitmap, at most 32, and its
+// word count is the nonzero count divided by four, rounded up. The
+// window_read and hazard_entry proofs assume that capture property and
+// leave the buffer contents free. The buffer model keeps only the bitmap
+// and the counts of each word.
 module wge_lane_act_headers_proof (
   input logic        clk,
   input logic        rst_n,
@@ -26,22 +28,34 @@ module wge_lane_act_headers_proof (
 
   wge_lane_formal lane (.*);
 
-  function automatic logic header_whole(input logic [63:0] word);
-    header_whole = (word[45:40] <= 6'd32) && ({3'd0, word[51:48]} == 7'(({1'b0, word[45:40]} + 7'd3) >> 2));
+  // counts field of a word: word count in [11:8], nonzero count in [5:0]
+  function automatic logic header_whole(input logic [11:0] counts);
+    header_whole = (counts[5:0] <= 6'd32) && ({3'd0, counts[11:8]} == 7'(({1'b0, counts[5:0]} + 7'd3) >> 2));
   endfunction
 
-  // slot reached after the given number of steps round the three slots
-  function automatic logic [1:0] slot_after(input logic [1:0] slot, input logic [1:0] steps);
-    logic [2:0] sum;
-    sum        = {1'b0, slot} + {1'b0, steps};
-    slot_after = (sum >= 3'(SLOTS)) ? 2'(sum - 3'(SLOTS)) : sum[1:0];
+  // ones in a bitmap, summed as the counter sums them
+  function automatic logic [5:0] bitmap_count(input logic [31:0] bitmap);
+    logic [7:0][2:0] nibble_count;
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      nibble_count[nibble] = ({2'd0, bitmap[4 * nibble]} + {2'd0, bitmap[4 * nibble + 1]})
+                           + ({2'd0, bitmap[4 * nibble + 2]} + {2'd0, bitmap[4 * nibble + 3]});
+    end
+    bitmap_count = (({3'd0, nibble_count[0]} + {3'd0, nibble_count[1]})
+                  + ({3'd0, nibble_count[2]} + {3'd0, nibble_count[3]}))
+                 + (({3'd0, nibble_count[4]} + {3'd0, nibble_count[5]})
+                  + ({3'd0, nibble_count[6]} + {3'd0, nibble_count[7]}));
+  endfunction
+
+  function automatic logic header_fields(input logic [11:0] counts, input logic [31:0] bitmap);
+    header_fields = header_whole(counts) && (counts[5:0] == bitmap_count(bitmap));
   endfunction
 
   // ==========================================================================
   // Design state
   // ==========================================================================
   logic                  rst;
-  logic [63:0]           memory [64];
+  logic [11:0]           counts [64];
+  logic [31:0]           bitmaps [64];
   logic [6:0]            write_pointer;
   logic [6:0]            free_pointer;
   logic [3:0]            data_left;
@@ -49,7 +63,6 @@ module wge_lane_act_headers_proof (
   logic [6:0]            next_header;
   logic [6:0]            stored;
   logic [6:0]            scan_base;
-  logic [1:0]            scan_slot;
   logic [1:0]            scan_index;
   logic [SLOTS-1:0]      slot_busy;
   logic [6:0]            slot_base [SLOTS];
@@ -61,14 +74,14 @@ module wge_lane_act_headers_proof (
   logic [1:0]            pending_slot;
   logic [1:0]            pending_index;
   logic                  retire_pending;
-  logic [1:0]            retire_slot;
-  logic [1:0]            take_slot;
-  logic [1:0]            current_slot;
   logic [2:0]            state;
   logic                  running;
+  logic [1:0]            oldest;
+  logic [1:0]            newest;
+  logic [1:0]            busy_count;
+  logic [1:0]            age_slot [SLOTS];
 
   assign rst            = lane.dut.rst;
-  assign memory         = lane.dut.u_act_buffer.u_ram.u_ram.mem;
   assign write_pointer  = lane.dut.u_act_buffer.write_pointer;
   assign free_pointer   = lane.dut.u_act_loader.free_pointer;
   assign data_left      = lane.dut.u_act_counter.data_left;
@@ -76,7 +89,6 @@ module wge_lane_act_headers_proof (
   assign next_header    = write_pointer + {3'd0, data_left};
   assign stored         = write_pointer - free_pointer;
   assign scan_base      = lane.dut.u_act_loader.scan_base;
-  assign scan_slot      = lane.dut.u_act_loader.scan_slot;
   assign scan_index     = lane.dut.u_act_loader.scan_index;
   assign slot_busy      = lane.dut.u_act_loader.slot_busy;
   assign slot_present   = lane.dut.u_act_loader.slot_present;
@@ -84,28 +96,32 @@ module wge_lane_act_headers_proof (
   assign pending_slot   = lane.dut.u_act_loader.pending_slot;
   assign pending_index  = lane.dut.u_act_loader.pending_index;
   assign retire_pending = lane.dut.u_act_loader.retire_pending;
-  assign retire_slot    = lane.dut.u_act_loader.retire_slot;
-  assign take_slot      = lane.dut.u_act_loader.take_slot;
-  assign current_slot   = lane.dut.u_act_loader.current_slot;
   assign state          = lane.dut.u_matcher.state;
   assign running        = lane.dut.u_matcher.running;
+  assign oldest         = lane.dut.u_slot_order.oldest;
+  assign newest         = lane.dut.u_slot_order.newest;
+  assign busy_count     = lane.dut.u_slot_order.busy_count;
+
+  for (genvar a = 0; a < 64; a++) begin : g_counts
+    assign counts[a]  = lane.dut.u_act_buffer.u_ram.u_ram.mem[a][43:32];
+    assign bitmaps[a] = lane.dut.u_act_buffer.u_ram.u_ram.mem[a][31:0];
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_state
     assign slot_base[s]     = lane.dut.u_act_loader.slot_base[s];
     assign slot_words[s]    = lane.dut.u_act_loader.slot_words[s];
     assign slot_count[s]    = lane.dut.u_act_loader.slot_count[s];
     assign slot_captured[s] = lane.dut.u_act_loader.slot_captured[s];
+    assign age_slot[s]      = lane.dut.u_slot_order.age_slot[s];
   end
 
   // ==========================================================================
   // Ghost state
   // ==========================================================================
   // header_mark: the word at this address was written as a header.
-  // read_address: address of the read in flight. oldest: the busy slot that
-  // is freed next, as slots are freed in the order they are allocated.
+  // read_address: address of the read in flight.
   logic [63:0] header_mark = 64'd0;
   logic [5:0]  read_address;
-  logic [1:0]  oldest;
 
   always_ff @(posedge clk) begin
     if (written) begin
@@ -114,11 +130,6 @@ module wge_lane_act_headers_proof (
     if (lane.dut.u_act_loader.load_read) begin
       read_address <= lane.dut.u_act_loader.ram_rd_addr;
     end
-    if (rst) begin
-      oldest <= 2'd0;
-    end else if (retire_pending) begin
-      oldest <= slot_after(oldest, 2'd1);
-    end
   end
 
   // a pointer inside the written and not yet freed part of the buffer
@@ -126,10 +137,9 @@ module wge_lane_act_headers_proof (
     live = (pointer - free_pointer) < stored;
   endfunction
 
-  function automatic logic [6:0] successor(input logic [6:0] pointer);
-    logic [63:0] word;
-    word      = memory[pointer[5:0]];
-    successor = pointer + 7'd1 + {3'd0, word[51:48]};
+  // header after a captured slot's, from the slot's own word count
+  function automatic logic [6:0] successor(input logic [1:0] slot);
+    successor = slot_base[slot] + 7'd1 + {3'd0, slot_words[slot]};
   endfunction
 
   // ==========================================================================
@@ -137,7 +147,7 @@ module wge_lane_act_headers_proof (
   // ==========================================================================
   always_comb begin
     if (!rst && lane.dut.u_act_loader.capture_header) begin
-      assert (header_whole(lane.dut.u_act_loader.ram_rd_data));
+      assert (header_fields(lane.dut.u_act_loader.ram_rd_data[51:40], lane.dut.u_act_loader.ram_rd_data[31:0]));
     end
   end
 
@@ -165,70 +175,56 @@ module wge_lane_act_headers_proof (
 
   // Stream words: headers are whole, and each live header points to the
   // next header or to the one the counter writes next. Distances are taken
-  // from the free pointer, so that a live word is one below stored.
+  // back from the write pointer (1 to 64), which a retirement leaves alone.
   for (genvar a = 0; a < 64; a++) begin : g_address
-    logic [5:0] distance;
-    logic [3:0] words;
-    logic [6:0] next_distance;
+    logic [6:0] back;
+    logic [4:0] reach;
     logic [5:0] next_address;
 
-    assign distance      = 6'(6'(a) - free_pointer[5:0]);
-    assign words         = memory[a][51:48];
-    assign next_distance = {1'b0, distance} + 7'd1 + {3'd0, words};
-    assign next_address  = 6'(6'(a) + 6'd1 + {2'd0, words});
+    assign back         = {1'b0, 6'(write_pointer[5:0] - 6'(a) - 6'd1)} + 7'd1;
+    assign reach        = 5'd1 + {1'b0, counts[a][11:8]};
+    assign next_address = 6'(6'(a) + 6'd1 + {2'd0, counts[a][11:8]});
 
     always_comb begin
       if (header_mark[a]) begin
-        assert (header_whole(memory[a]));
+        assert (header_fields(counts[a], bitmaps[a]));
       end
-      if (!rst && header_mark[a] && ({1'b0, distance} < stored)) begin
-        assert ((next_distance == stored + {3'd0, data_left})
-             || ((next_distance < stored) && header_mark[next_address]));
+      if (!rst && header_mark[a] && (back <= stored)) begin
+        assert (({2'd0, reach} == back + {3'd0, data_left})
+             || (({2'd0, reach} < back) && header_mark[next_address]));
       end
     end
   end
 
-  // Scan position and slots
-  logic [1:0] busy_count;
-  logic [1:0] newest;
+  // Slot bases against the stream; the slot order itself is checked by
+  // the bound wge_lane_slot_order.
+  logic [3:0] oldest_words;
+  logic [6:0] oldest_base;
+  logic       oldest_held;
 
-  always_comb begin
-    busy_count = 2'd0;
-    for (int s = 0; s < SLOTS; s++) begin
-      busy_count = busy_count + {1'b0, slot_busy[s]};
-    end
-    newest = slot_after(oldest, busy_count - 2'd1);
-  end
+  assign oldest_words = slot_words[oldest];
+  assign oldest_base  = slot_base[oldest];
+  assign oldest_held  = retire_pending || running || (state == 3'd3) || (state == 3'd4);
 
   always_comb begin
     if (!rst) begin
       assert ((free_pointer == next_header) || (live(free_pointer) && header_mark[free_pointer[5:0]]));
       assert ((scan_base == next_header) || (live(scan_base) && header_mark[scan_base[5:0]]));
-      assert (oldest != 2'd3);
-      assert (scan_slot != 2'd3);
-      assert (take_slot != 2'd3);
 
-      // busy slots run from the oldest, in stream order
+      // busy slots in stream order
       for (int k = 1; k < SLOTS; k++) begin
-        if (slot_busy[slot_after(oldest, 2'(k))]) begin
-          assert (slot_busy[slot_after(oldest, 2'(k - 1))]);
-          assert (slot_captured[slot_after(oldest, 2'(k - 1))] != 2'd0);
-          assert (slot_base[slot_after(oldest, 2'(k))] == successor(slot_base[slot_after(oldest, 2'(k - 1))]));
+        if (slot_busy[age_slot[k]]) begin
+          assert (slot_base[age_slot[k]] == successor(age_slot[k - 1]));
         end
       end
       if (busy_count == 2'd0) begin
         assert (free_pointer == scan_base);
-        assert (scan_index == 2'd0);
-        assert (scan_slot == oldest);
       end else begin
-        assert (free_pointer == slot_base[oldest]);
+        assert (free_pointer == oldest_base);
         if (scan_index != 2'd0) begin
-          assert (scan_slot == newest);
           assert (scan_base == slot_base[newest]);
         end else begin
-          assert (scan_slot == slot_after(newest, 2'd1));
-          assert (slot_captured[newest] != 2'd0);
-          assert (scan_base == successor(slot_base[newest]));
+          assert (scan_base == successor(newest));
         end
       end
 
@@ -236,11 +232,9 @@ module wge_lane_act_headers_proof (
         if (slot_busy[s]) begin
           assert (live(slot_base[s]));
           assert (header_mark[slot_base[s][5:0]]);
-          if (slot_captured[s] == 2'd0) begin
-            assert (pending && (pending_slot == 2'(s)) && (pending_index == 2'd0));
-          end else begin
-            assert (slot_words[s] == memory[slot_base[s][5:0]][51:48]);
-            assert (slot_count[s] == memory[slot_base[s][5:0]][45:40]);
+          if (slot_captured[s] != 2'd0) begin
+            assert (slot_words[s] == counts[slot_base[s][5:0]][11:8]);
+            assert (slot_count[s] == counts[slot_base[s][5:0]][5:0]);
             if (slot_present[s]) begin
               assert ((write_pointer - slot_base[s]) > {3'd0, slot_words[s]});
             end
@@ -248,59 +242,16 @@ module wge_lane_act_headers_proof (
         end
       end
 
-      // The slot under the scan has issued scan_index reads, of which the
-      // last may still be in flight, so the matcher cannot have taken it.
-      if (scan_index != 2'd0) begin
-        assert ({1'b0, slot_captured[scan_slot]} + {1'b0, pending && (pending_slot == scan_slot)} == {1'b0, scan_index});
-        if (running) begin
-          assert (scan_slot != current_slot);
-        end
-        if (retire_pending) begin
-          assert (scan_slot != retire_slot);
-        end
-        if ((state == 3'd3) || (state == 3'd4)) begin
-          assert (scan_slot != take_slot);
-        end
+      // the header read in flight returns the word at its address
+      if (pending && (pending_index == 2'd0)) begin
+        assert (read_address == slot_base[pending_slot][5:0]);
+        assert (lane.dut.u_act_loader.ram_rd_data[51:40] == counts[read_address]);
+        assert (lane.dut.u_act_loader.ram_rd_data[31:0] == bitmaps[read_address]);
       end
 
-      // the read in flight returns the word at its address
-      if (pending) begin
-        assert (pending_slot != 2'd3);
-        assert (slot_busy[pending_slot]);
-        assert (pending_index <= 2'd2);
-        assert (slot_captured[pending_slot] == pending_index);
-        if (pending_index == 2'd0) begin
-          assert (read_address == slot_base[pending_slot][5:0]);
-          assert (lane.dut.u_act_loader.ram_rd_data[51:40] == memory[read_address][51:40]);
-        end
-      end
-
-      // the matcher takes and retires slots in order
-      assert (state <= 3'd4);
-      if (retire_pending) begin
-        assert (retire_slot == oldest);
-        assert ({1'b0, slot_captured[oldest]} > ((slot_words[oldest] < 4'd2) ? slot_words[oldest][2:0] : 3'd2));
-        assert (slot_busy[oldest]);
-        assert (slot_captured[oldest] != 2'd0);
-        assert ((write_pointer - slot_base[oldest]) > {3'd0, slot_words[oldest]});
-      end
-      if (running) begin
-        assert ({1'b0, slot_captured[oldest]} > ((slot_words[oldest] < 4'd2) ? slot_words[oldest][2:0] : 3'd2));
-        assert (!retire_pending);
-        assert (current_slot == oldest);
-        assert (slot_busy[oldest]);
-        assert (slot_captured[oldest] != 2'd0);
-        assert ((write_pointer - slot_base[oldest]) > {3'd0, slot_words[oldest]});
-        assert (take_slot == slot_after(oldest, 2'd1));
-      end else begin
-        assert (take_slot == (retire_pending ? slot_after(oldest, 2'd1) : oldest));
-      end
-      if ((state == 3'd3) || (state == 3'd4)) begin
-        assert ({1'b0, slot_captured[oldest]} > ((slot_words[oldest] < 4'd2) ? slot_words[oldest][2:0] : 3'd2));
-        assert (!retire_pending);
-        assert (slot_busy[oldest]);
-        assert (slot_captured[oldest] != 2'd0);
-        assert ((write_pointer - slot_base[oldest]) > {3'd0, slot_words[oldest]});
+      // the slot that the matcher holds has all its words
+      if (oldest_held) begin
+        assert ((write_pointer - oldest_base) > {3'd0, oldest_words});
       end
     end
   end

@@ -84,145 +84,18 @@ module wge_lane_window_read_proof (
   end
 
   // ==========================================================================
-  // Slot order in the loader
+  // Slot counts, on top of the bound wge_lane_slot_order
   // ==========================================================================
-  function automatic logic [1:0] slot_after(input logic [1:0] slot, input logic [1:0] steps);
-    logic [2:0] sum;
-    sum        = {1'b0, slot} + {1'b0, steps};
-    slot_after = (sum >= 3'(SLOTS)) ? 2'(sum - 3'(SLOTS)) : sum[1:0];
-  endfunction
+  logic running;
 
-  logic [1:0]       scan_slot;
-  logic [1:0]       scan_index;
-  logic [SLOTS-1:0] slot_busy;
-  logic [3:0]       slot_words [SLOTS];
-  logic [5:0]       slot_count [SLOTS];
-  logic [1:0]       slot_captured [SLOTS];
-  logic             pending;
-  logic [1:0]       pending_slot;
-  logic [1:0]       pending_index;
-  logic             retire_pending;
-  logic [1:0]       retire_slot;
-  logic [1:0]       take_slot;
-  logic [1:0]       current_slot;
-  logic [2:0]       state;
-  logic             running;
-
-  assign scan_slot      = lane.dut.u_act_loader.scan_slot;
-  assign scan_index     = lane.dut.u_act_loader.scan_index;
-  assign slot_busy      = lane.dut.u_act_loader.slot_busy;
-  assign pending        = lane.dut.u_act_loader.pending;
-  assign pending_slot   = lane.dut.u_act_loader.pending_slot;
-  assign pending_index  = lane.dut.u_act_loader.pending_index;
-  assign retire_pending = lane.dut.u_act_loader.retire_pending;
-  assign retire_slot    = lane.dut.u_act_loader.retire_slot;
-  assign take_slot      = lane.dut.u_act_loader.take_slot;
-  assign current_slot   = lane.dut.u_act_loader.current_slot;
-  assign state          = lane.dut.u_matcher.state;
-  assign running        = lane.dut.u_matcher.running;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_state
-    assign slot_words[s]    = lane.dut.u_act_loader.slot_words[s];
-    assign slot_count[s]    = lane.dut.u_act_loader.slot_count[s];
-    assign slot_captured[s] = lane.dut.u_act_loader.slot_captured[s];
-  end
-
-  // oldest: the busy slot that is freed next
-  logic [1:0] oldest;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      oldest <= 2'd0;
-    end else if (retire_pending) begin
-      oldest <= slot_after(oldest, 2'd1);
-    end
-  end
-
-  logic [1:0] busy_count;
-  logic [1:0] newest;
-
-  always_comb begin
-    busy_count = 2'd0;
-    for (int s = 0; s < SLOTS; s++) begin
-      busy_count = busy_count + {1'b0, slot_busy[s]};
-    end
-    newest = slot_after(oldest, busy_count - 2'd1);
-  end
-
-  function automatic logic fully_captured(input logic [1:0] slot);
-    fully_captured = {1'b0, slot_captured[slot]} > ((slot_words[slot] < 4'd2) ? slot_words[slot][2:0] : 3'd2);
-  endfunction
+  assign running = lane.dut.u_matcher.running;
 
   always_comb begin
     if (!rst) begin
-      assert (oldest != 2'd3);
-      assert (scan_slot != 2'd3);
-      assert (take_slot != 2'd3);
-      assert (state <= 3'd4);
-
-      for (int k = 1; k < SLOTS; k++) begin
-        if (slot_busy[slot_after(oldest, 2'(k))]) begin
-          assert (slot_busy[slot_after(oldest, 2'(k - 1))]);
-        end
-      end
-      if (busy_count == 2'd0) begin
-        assert (scan_index == 2'd0);
-        assert (scan_slot == oldest);
-      end else if (scan_index != 2'd0) begin
-        assert (scan_slot == newest);
-      end else begin
-        assert (scan_slot == slot_after(newest, 2'd1));
-      end
-
-      // the slot under the scan has issued scan_index reads
-      if (scan_index != 2'd0) begin
-        assert ({1'b0, slot_captured[scan_slot]} + {1'b0, pending && (pending_slot == scan_slot)} == {1'b0, scan_index});
-        if (running) begin
-          assert (scan_slot != current_slot);
-        end
-        if (retire_pending) begin
-          assert (scan_slot != retire_slot);
-        end
-        if ((state == 3'd3) || (state == 3'd4)) begin
-          assert (scan_slot != take_slot);
-        end
-      end
-
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_busy[s]) begin
-          if (slot_captured[s] == 2'd0) begin
-            assert (pending && (pending_slot == 2'(s)) && (pending_index == 2'd0));
-          end else begin
-            assert (words_match(slot_count[s], slot_words[s]));
-          end
+        if (lane.dut.u_act_loader.slot_busy[s] && (lane.dut.u_act_loader.slot_captured[s] != 2'd0)) begin
+          assert (words_match(lane.dut.u_act_loader.slot_count[s], lane.dut.u_act_loader.slot_words[s]));
         end
-      end
-
-      if (pending) begin
-        assert (pending_slot != 2'd3);
-        assert (slot_busy[pending_slot]);
-        assert (pending_index <= 2'd2);
-        assert (slot_captured[pending_slot] == pending_index);
-      end
-
-      if (retire_pending) begin
-        assert (retire_slot == oldest);
-        assert (slot_busy[oldest]);
-        assert (fully_captured(oldest));
-      end
-      if (running) begin
-        assert (!retire_pending);
-        assert (current_slot == oldest);
-        assert (slot_busy[oldest]);
-        assert (fully_captured(oldest));
-        assert (take_slot == slot_after(oldest, 2'd1));
-      end else begin
-        assert (take_slot == (retire_pending ? slot_after(oldest, 2'd1) : oldest));
-      end
-      if ((state == 3'd3) || (state == 3'd4)) begin
-        assert (!retire_pending);
-        assert (slot_busy[oldest]);
-        assert (fully_captured(oldest));
       end
     end
   end
