@@ -17,12 +17,11 @@ the hardened lane ``wge_lane``, the shared top logic and the analog team's
 ``wge_sensor`` macro. The same block ships unchanged in each of the four
 cores.
 
-Both levels pass their full sign-off runs on the layouts of release 1.0,
-which ``make signoff`` rebuilt from a clean checkout at commit 6fdceb7:
-lane-route-7 and top-route-8. The block's own static drop on ``VSS`` is
-above its share (section 12), so the engine is not signed off as the
-requirements define it, although every sign-off check passes. Figures below
-come from these two runs unless another run is named. The
+The engine is signed off on the layouts that ``make signoff`` rebuilt
+from a clean checkout at commit e6f0e0f: lane-route-8 and top-route-9.
+Both levels pass their full sign-off runs and their release runs, and
+every check of the project passes. Figures below come from these two runs
+unless another run is named. The
 ports, registers and reset are specified in the Briarwood-WGE interface
 specification. The floorplan, clocking and power are in the Briarwood-WGE
 design specification, which these notes cite by section.
@@ -48,34 +47,34 @@ below.
      - Source
    * - ``wge/wge.gds``
      - the block's layout, one top cell ``wge``
-     - top-route-8
+     - top-route-9
    * - ``wge/wge.lef``
      - the block's abstract (section 3)
-     - written from top-route-8's final database
+     - written from top-route-9's final database
    * - ``wge/wge_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the block's timing model, one corner a session
-     - written from top-route-8's final database and parasitics
+     - written from top-route-9's final database and parasitics
    * - ``wge/wge.v``, ``wge/wge_slow.spef``, ``_typical``, ``_fast``
      - netlist and parasitics as timed by sign-off
-     - sign-off run of top-route-8
+     - sign-off run of top-route-9
    * - ``wge/sdc/wge_MODE_CORNER.sdc``
      - constraints of each mode (``func``, ``shift``) and corner (section 9)
-     - generated on top-route-8
+     - generated on top-route-9
    * - ``wge/wge_bumps.txt``, ``wge/wge_pins.txt``
      - bump pads and pin list
-     - top-route-8
+     - top-route-9
    * - ``wge/wge_gds_cells.txt``
      - cell tree of the GDS, read once with KLayout
      - ``scripts/handoff/gds_tree.py``
    * - ``wge_lane/``
      - the lane's GDS, LEF, Liberty, netlist, parasitics and SDC
-     - lane-route-7
+     - lane-route-8
    * - ``wge_sensor/``
      - the sensor's LEF, Liberty, model and ``wge_sensor_basis.txt``
      - the repository's ``views/``
    * - ``timing/flat_sta/``
      - flat timing reports and logs across both levels
-     - ``make flat-sta`` on top-route-8 and lane-route-7
+     - ``make flat-sta`` on top-route-9 and lane-route-8
    * - ``timing/sdc_check.txt``, ``timing/lane_budgets_*.txt``
      - the SDC check (section 9) and the lane budgets (interface
        specification, section 9.5)
@@ -90,7 +89,7 @@ sign-off fails the collection. ``make handoff-demo`` shows each check of
 the collection failing on a bad input. The GDS holds the lanes' layout and an empty
 ``wge_sensor`` cell, once, for the analog team's layout. The register files
 inside the lanes (``fakeregfile_128x64``, ``fakeregfile_64x64``) have no
-layout in the kit and are empty cells too. On top-route-8 the cell tree has
+layout in the kit and are empty cells too. On top-route-9 the cell tree has
 248 cells below ``wge``, with 8 placements of ``wge_lane``.
 
 3. Outline, notch and keep-outs
@@ -118,7 +117,7 @@ between its edge shapes and the core's cells was not checked.
 
 The 615 signal pins lie on four stretches of the outline. Each bus is in
 ascending bit order along its edge, bit 0 at the lower coordinate. The
-stretches on top-route-8 are listed below, in um along the edge.
+stretches on top-route-9 are listed below, in um along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -178,28 +177,28 @@ Rail                Reaches                                        Bumps
 inside the outline (design specification, section 5.3). The sensor's two
 pads take free points of the combined 25 um lattice inside the register
 channel. ``wge/wge_bumps.txt`` lists every pad centre. In the LEF each
-supply pin is the M9 strap metal under its pads: 152 shapes for ``VDD``,
-136 for ``VSS`` and 4 each for ``VDD_SNS`` and ``VSS_SNS``.
+supply pin is the M9 strap metal under its pads: 228 shapes for ``VDD``,
+204 for ``VSS`` and 4 each for ``VDD_SNS`` and ``VSS_SNS``.
 
 The sensor rail runs from its two pads on M6 and M7 inside the register
 channel to the sensor alone, and must be fed from its own package supply
 and joined to nothing else on the chip. Sign-off's grid and LVS checks pass
-on top-route-8 with this rail apart.
+on top-route-9 with this rail apart.
 
 5.2 Power by mode
 -----------------
 
 Power comes from the workload run of the top bench (``test=workload``, 50%
-density, functional mode) at the typical corner, on top-route-8. It is
+density, functional mode) at the typical corner, on top-route-9. It is
 listed below.
 
 =====================================  ============  =====================================
 Part                                   Power         Source
 =====================================  ============  =====================================
-eight lanes                            414.3 mW      51.79 mW each, lane-route-7's own run
+eight lanes                            414.3 mW      51.79 mW each, lane-route-8's own run
 sensor                                 0.1 mW        the requirements' figure
-top logic and clock tree               6.0 mW        top-route-8 (clock 3.5 mW)
-engine, ``func``                       420.4 mW      top-route-8
+top logic and clock tree               6.0 mW        top-route-9 (clock 3.5 mW)
+engine, ``func``                       420.4 mW      top-route-9
 engine, ``shift``                      not measured  no shift-mode activity was run
 =====================================  ============  =====================================
 
@@ -217,14 +216,14 @@ are listed below.
 =================  ===========  ===========  ===========  ========================
 Rail               Lane         Top          Stacked      Run
 =================  ===========  ===========  ===========  ========================
-``VDD``            1.69%        1.19%        2.88%        lane-route-7, top-route-8
-``VSS``            1.63%        1.25%        2.87%        lane-route-7, top-route-8
-``VDD_SNS``                     0.04%                     top-route-8
-``VSS_SNS``                     0.49%                     top-route-8
+``VDD``            1.69%        1.10%        2.79%        lane-route-8, top-route-9
+``VSS``            1.63%        1.18%        2.81%        lane-route-8, top-route-9
+``VDD_SNS``                     0.04%                     top-route-9
+``VSS_SNS``                     0.49%                     top-route-9
 =================  ===========  ===========  ===========  ========================
 
-The stacked drops meet 3% and the sensor rail meets 2%. The top's own drop
-on ``VSS`` is above its 1.2% share (section 12). The chip's drop ahead of the pads is
+The stacked drops meet 3%, each level meets its share (lane 1.8%, top
+1.2%) and the sensor rail meets 2%. The chip's drop ahead of the pads is
 outside these figures.
 
 6. Clocks and port timing
@@ -239,24 +238,27 @@ The port budgets count from the mean clock arrival at the block's
 registers. A core register that launches into or captures from the block's
 ``clk`` ports is therefore expected to be clocked at the block's ``clk`` pin
 time plus the arrival below, and likewise for ``rp_clk``. The arrivals are
-sign-off's on top-route-8 (clocks check, registers on port paths).
+sign-off's on top-route-9 (clocks check, registers on port paths).
 
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       482.3 ps        360.8 ps        292.3 ps
-``rp_clk``    134.3 ps        96.6 ps         75.9 ps
+``clk``       481.7 ps        360.3 ps        292.0 ps
+``rp_clk``    134.2 ps        96.5 ps         75.9 ps
 ============  ==============  ==============  ==============
 
-The ``clk`` registers on port paths lie within 29.7 ps of the mean at SS
+The ``clk`` registers on port paths lie within 28.2 ps of the mean at SS
 (limit 53.3 ps). The timing model's clock pins carry the tree's paths to
 its sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``. On
-top-route-8 the model gives ``clk`` at SS a minimum of 401.5 ps and a
-maximum of 297.4 ps for a rising edge, the two the wrong way round. Flat timing
-puts the block's registers at 415.4 to 514.7 ps and the lanes' registers
-at 457.2 to 528.0 ps (``make flat-sta``, SS); the tree stage put the
-lanes' clock pins at 284 to 304 ps (placement estimate). The cause in the model writer was not traced. Use the
-arrivals above, not those two arcs. The external delays are those of the interface
+top-route-9 the model gives ``clk`` at SS a minimum of 402.8 ps and a
+maximum of 297.4 ps for a rising edge, the two the wrong way round. The
+model writer picks the latest sink by its latency including a lane clock
+pin's internal clock-tree latency (lane 1: 297.4 ps at the pin and
+227.9 ps inside, on top-route-8), but writes only the pin's part, while the
+minimum is a top register with no internal part. Flat timing puts the
+block's registers at 416.7 to 514.2 ps and the lanes' registers at 457.3
+to 528.0 ps (``make flat-sta``, SS). Use the arrivals above, not those two
+arcs. The external delays are those of the interface
 specification, section 3.2: 430 ps on operand inputs and ``drn_ready``,
 480 ps on ``opd_ready`` and drain outputs, 530 ps on ``thr_req`` and 4.5 ns
 each way on the register port, with zero minimum delay. Each input is
@@ -285,7 +287,7 @@ After ``rst_n`` falls, ``rp_ack`` is low from the fourth ``rp_clk`` edge and
 the ``clk`` domain one edge later. After ``rst_n`` rises, the register port
 answers from the fifth ``rp_clk`` edge, and every lane clears its banks
 before ``opd_ready`` rises. The specification allows 150 ``clk`` cycles for
-this. Every top bench run, sign-off's on top-route-8 included, measured 138.
+this. Every top bench run, sign-off's on top-route-9 included, measured 138.
 A reset that reaches one domain alone leaves the block consistent.
 
 8. Scan
@@ -308,8 +310,8 @@ lockup latch (``DLLx1``), 803 ``clk`` registers and lane 4's 2911. The other
 chains hold 3714 or 3715. One load takes 3829 shift cycles, 38.3 us. Every stage
 inverts, so a chain of odd length returns its pattern inverted. The two
 registers that drive the sensor's ``EN`` and ``SEL`` are not on any chain.
-The scan flush of every chain passes on the routed netlists of top-route-8
-and lane-route-7
+The scan flush of every chain passes on the routed netlists of top-route-9
+and lane-route-8
 (``scripts/scan_flush.sh``). Only shift is constrained. Capture is not.
 
 9. Hand-off constraints
@@ -330,17 +332,17 @@ The check reads each file alone on the hand-off netlist, parasitics and
 views, with recovery, removal and gated-clock checks on, and compares its
 worst slack with sign-off's report. Sign-off's total negative slack is zero
 wherever its worst slack is met. The results of ``make handoff-collect``
-on top-route-8 and lane-route-7 are listed below, in ps.
+on top-route-9 and lane-route-8 are listed below, in ps.
 
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 Level, mode, corner          Setup WNS   Sign-off    Setup TNS   Hold WNS    Sign-off    Hold TNS
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
-``wge`` func SS              14.628      14.628      0           13.282      13.282      0
-``wge`` func TT              196.659     196.659     0           12.514      12.514      0
-``wge`` func FF              286.511     286.512     0           3.786       3.786       0
-``wge`` shift SS             887.697     887.697     0           11.432      11.431      0
-``wge`` shift TT             935.477     935.477     0           12.514      12.514      0
-``wge`` shift FF             961.892     961.892     0           3.786       3.786       0
+``wge`` func SS              22.096      22.096      0           13.322      13.322      0
+``wge`` func TT              196.976     196.976     0           13.652      13.652      0
+``wge`` func FF              288.049     288.049     0           4.827       4.827       0
+``wge`` shift SS             888.203     888.203     0           7.546       7.546       0
+``wge`` shift TT             935.996     935.996     0           10.982      10.982      0
+``wge`` shift FF             962.422     962.422     0           4.827       4.827       0
 ``wge_lane`` func SS         9.278       9.278       0           35.011      35.011      0
 ``wge_lane`` func TT         87.750      87.749      0           20.615      20.615      0
 ``wge_lane`` func FF         125.615     125.615     0           5.748       5.748       0
@@ -353,8 +355,8 @@ All twelve agree within 0.001 ps. Each arrival is measured at the reference
 register that sign-off's effective SDC names for that level, mode and
 corner. The installation's procedure, run again in the hand-off session,
 picks the register nearest a mean that differs by a fraction of a ps, and
-so another register at most corners. A first collection on these layouts
-used those registers, and the lane's ``shift`` constraints at TT then read
+so another register at most corners. A first collection on top-route-8
+and lane-route-7 used those registers, and the lane's ``shift`` constraints at TT then read
 1.9 ps more setup slack than sign-off.
 
 ``make handoff-demo`` adds 20 ps to the ``drn_ready`` input delay of
@@ -392,9 +394,9 @@ The figures below rest on models or samples rather than on a full check.
   each figure of its views with its source, the requirements' converter
   figures or the project's own assumption (the rising-edge arcs of 100, 60
   and 35 ps and the 1.0 ns and 0.5 ns window on ``EN`` and ``SEL``).
-* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-8 and
-  36 of the lane's 110 on lane-route-7. Markers in rules that stock blocks
-  break too (619,925 in 18 rules on the block, 7,327 in 14 on the lane)
+* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-9 and
+  36 of the lane's 110 on lane-route-8. Markers in rules that stock blocks
+  break too (623,927 in 18 rules on the block, 7,327 in 14 on the lane)
   were not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and traced the lanes and the sensor
@@ -405,26 +407,17 @@ The figures below rest on models or samples rather than on a full check.
 12. Open items
 ==============
 
-Both levels pass their full sign-off runs (lane-route-7, top-route-8, from
-``make signoff`` at release 1.0), and both release runs pass. The items
-below are open.
+The engine is signed off (``make signoff`` at e6f0e0f, lane-route-8 and
+top-route-9), and both release runs pass. The items below are open.
 
-* The block's own static drop on ``VSS`` is 1.245%, above its 1.2% share
-  (top-route-8; ``VDD`` 1.190%). With the lane's 1.69% and 1.63% added,
-  the worst points stay under 3% (2.88% and 2.87%). Three grid attempts
-  did not close the share: lane 4's pins in the top arm lie 40 um from the
-  nearest ``VSS`` pad row.
-* Flat timing (every register, both modes): hold +3.8 ps at FF on the
+* Flat timing (every register, both modes): hold +4.8 ps at FF on the
   block's own path ``u_grad_compressor.out_word[8]`` into
   ``u_foot5.grd_data[8]``, which the block's sign-off reports too. The
-  project's aim is +5 ps. Through a lane pin the worst hold is +12.0 ps.
-* The block's ``clk`` registers spread 99.2 ps at SS (aim 50 ps), and
-  112.6 ps across both levels. The port registers stay within 29.7 ps of
+  project's aim is +5 ps. Through a lane pin the worst hold is +13.5 ps.
+* The block's ``clk`` registers spread 97.5 ps at SS (aim 50 ps), and
+  111.3 ps across both levels. The port registers stay within 28.2 ps of
   the mean (limit 53.3 ps).
+* The timing model's ``clk`` arcs are the wrong way round (section 6).
 * Shift-mode power was not measured.
-* Three lane mutants survive the benches. One is proved equivalent to the
-  design. The proofs of the other two are not decided: one rests on a
-  lemma that was undecided at 20 min, and the other was undecided at one
-  hour.
 * The sensor's layout is the analog team's and is not in the GDS. Its
   views rest on the figures listed in section 11.

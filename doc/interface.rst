@@ -540,14 +540,15 @@ port gets 4.0 ns each way on the 10 ns shift clock.
 
 The table below gives the worst slack of each port group in functional
 mode. The lane's own figures come from its signed-off netlist and
-parasitics of lane-route-7, timed on its hand-off constraints, whose worst
+parasitics of lane-route-8, timed on its hand-off constraints, whose worst
 slack equals that of the sign-off run within 1 ps in both modes. The
 flat figures cover every path through the group's pins on any of the eight
-lanes, with both levels' signed-off netlists and parasitics of top-route-8
-and lane-route-7. Their worst values equal the flat timing reports' worst
-slack through a lane pin (264.2 ps setup at SS, 23.8 ps hold at SS and
-12.0 ps hold at FF). Both sets were measured by ``make handoff-collect``
-(``scripts/handoff/lane_budgets.tcl``) at release 1.0. Slack is in ps.
+lanes, with both levels' signed-off netlists and parasitics of top-route-9
+and lane-route-8. Their worst values equal the flat timing reports' worst
+slack through a lane pin (263.1 ps setup at SS, 25.9 ps hold at SS and
+13.5 ps hold at FF). Both sets were measured by ``make handoff-collect``
+(``scripts/handoff/lane_budgets.tcl``) on the build of ``make signoff`` at
+commit e6f0e0f. Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -564,73 +565,73 @@ slack through a lane pin (264.2 ps setup at SS, 23.8 ps hold at SS and
      - ``rst_n``
      - 17.5
      - 15.8
-     - 305.6
-     - 218.4
-     - 94.2
+     - 302.4
+     - 220.9
+     - 95.8
    * - activation stream
      - ``act_valid``, ``act_data``
      - 13.5
      - 17.9
-     - 608.8
-     - 99.1
-     - 19.3
+     - 607.5
+     - 98.1
+     - 18.6
    * - gradient stream
      - ``grd_valid``, ``grd_data``
      - 16.2
      - 16.0
-     - 597.6
-     - 92.1
-     - 19.3
+     - 598.0
+     - 92.0
+     - 19.0
    * - drain ready
      - ``ldr_ready``
      - 45.7
      - 19.4
-     - 621.5
-     - 125.3
-     - 42.8
+     - 620.5
+     - 126.1
+     - 43.6
    * - tile shape
      - ``cfg_rows``, ``cfg_cols``
      - 17.9
      - 15.8
-     - 326.8
-     - 143.7
-     - 53.3
+     - 327.2
+     - 145.0
+     - 54.1
    * - activation ready
      - ``act_ready``
      - 18.4
      - 84.7
-     - 587.2
-     - 141.4
-     - 53.2
+     - 589.5
+     - 140.5
+     - 52.6
    * - gradient ready
      - ``grd_ready``
      - 89.4
      - 60.2
-     - 610.3
-     - 81.2
-     - 33.0
+     - 612.0
+     - 78.7
+     - 31.2
    * - drain
      - ``ldr_valid``, ``ldr_data``
      - 67.0
      - 29.5
-     - 264.2
-     - 23.8
-     - 12.0
+     - 263.1
+     - 25.9
+     - 13.5
    * - busy
      - ``lane_busy``
      - 105.1
      - 49.6
-     - 676.6
-     - 68.6
-     - 26.0
+     - 677.2
+     - 70.3
+     - 26.1
 
 A lane figure is the slack left inside the lane's share with the top's
 800 ps taken as used. A flat figure is the slack of the whole path, top
 and lane together. The lane's register files have a typical view only, so
 both sets are estimates (design specification, section 4.1). In
-``shift`` mode, with every register timed, the flat reports of top-route-8
-and lane-route-7 give a worst hold slack through a lane pin of 23.8 ps at
-SS and 12.0 ps at FF, and 5516.8 ps setup at SS.
+``shift`` mode, with every register timed, the flat reports of top-route-9
+and lane-route-8 give a worst hold slack through a lane pin of 25.9 ps at
+SS and 13.5 ps at FF, and 5515.8 ps setup at SS.
 
 10. Requests that meet
 ======================

@@ -1097,9 +1097,9 @@ The figures below were made by the runs named, on the first placed layouts
 (lane-place-2 and top-place-1). Timing of the lane rests on the register
 files' typical-only views, and timing of the top on the lane's abstract, so
 all timing figures here are estimates until sign-off. The routed and
-signed-off figures of the current layouts (lane-route-7 and top-route-8,
-from ``make signoff`` at release 1.0) are in the table and records of the
-runs.
+signed-off figures of the current layouts (lane-route-8 and top-route-9,
+from ``make signoff`` at commit e6f0e0f) are in the table and records of
+the runs.
 
 .. list-table::
    :header-rows: 1

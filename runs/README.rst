@@ -209,6 +209,26 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 619,925 stock markers in 18 rules not judged)
      - 109,073
      - far clock sinks buffered at the tree stage, placed against lane-route-7's views; SIGNOFF PASS (recorded); 2,909 hold buffers (11.8%); drop 1.19/1.245%; see release_1_0.rst
+   * - lane-route-8
+     - wge_lane
+     - GDS, sign-off (``make signoff`` from a clean clone at e6f0e0f)
+     - +9.3
+     - 0
+     - +5.7
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (36 of 110; 7,327 stock markers in 14 rules not judged)
+     - 9,487.5
+     - same final database as lane-route-7; SIGNOFF PASS (recorded), release run PASS; see wge_seventh_route.rst
+   * - top-route-9
+     - wge
+     - GDS, ECO, sign-off (``make signoff`` from a clean clone at e6f0e0f)
+     - +22.1
+     - 0
+     - +4.8
+     - 0
+     - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 623,927 stock markers in 18 rules not judged)
+     - 109,073
+     - M9 as one pattern of eight straps a column; SIGNOFF PASS (recorded), release run PASS; every project check passes; drop 1.103/1.178%; 2,909 hold buffers (11.8%); see wge_seventh_route.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -257,3 +277,12 @@ less the 172.638 x 126.360 um notch.
   by stage, both levels' sign-off verdict lines, the project checks, flat
   timing and IR shares (lane-route-7's flow summaries equal those in
   ``wge_lane_route6/``).
+* ``wge_seventh_route.rst``: the fourth grid attempt, ``make signoff``
+  from a clean clone at e6f0e0f (lane-route-8 and top-route-9) with every
+  project check passing, the release runs, the traced causes of the top's
+  clock spread and hold repair volume with a tree-stage experiment, and
+  the lane mutant proofs.
+* ``wge_route9/`` and ``wge_lane_route8/``: flow summaries of top-route-9
+  by stage, both levels' sign-off and release verdict lines, the project
+  checks, flat timing, IR shares and the scan flush.
+* ``formal_lane.txt``: the output of ``make formal-lane``.
