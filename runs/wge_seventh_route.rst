@@ -62,8 +62,9 @@ points (912 for VDD and 816 for VSS, against 608 and 544).
 
 ``make -k signoff SIGNOFF_ARGS=--record`` ran on 2026-12-25 in a fresh
 ``git clone`` with an empty ``build/``, at commit e6f0e0f, on 8 threads a
-stage and 8 sign-off cores. Nothing was changed in the checkout during the
-run. Its layouts are lane-route-8 and top-route-9.
+stage and 8 sign-off cores. No committed file was edited during the run;
+the run rewrote the routed picture and, with ``--record``,
+``runs/signoff.csv``. Its layouts are lane-route-8 and top-route-9.
 
 ======================================  ==========  ==========  ==========
 step                                    start       end         duration
@@ -265,10 +266,13 @@ the RTL except the three listed below.
 8. Not checked, or still open
 =============================
 
-* Three invariants were not seen failing on a bad input, because those
-  runs did not end: two of ``hazard_entry`` (a group from another row in
-  the matcher's first or second stage has age 0, or at most 1) and one of
-  ``act_headers`` (a held slot has all its words).
+* Three invariants were not seen failing on a bad input: two of
+  ``hazard_entry`` (a group from another row in the matcher's first or
+  second stage has age 0, or at most 1) and one of ``act_headers`` (a held
+  slot has all its words), whose bad-input run timed out.
+* The restated slot chain invariant of ``act_headers`` was seen failing
+  on a broken copy of the RTL with an earlier revision of the proof file,
+  whose assertion text is the same; on the final file that run timed out.
 * The experiment of section 6 has not been through sign-off; the signed-off
   flow keeps the 15 ps hold margin on every path and the old balance step.
 * The engine Liberty's clk arcs are the wrong way round (min 401.5 ps, max

@@ -14,7 +14,8 @@ the register block and the control of the thermal and supply sensor macro
 The engine is signed off at commit e6f0e0f. On 2026-12-25, `make signoff`
 rebuilt both levels from a fresh clone with an empty `build/` (lane-route-8
 and top-route-9), ran `signoff run` on each and then every project check,
-and ended with status 0. Nothing in the checkout changed during the run.
+and ended with status 0. No committed file was edited during the run; the
+run itself rewrote the routed picture and, with `--record`, `runs/signoff.csv`.
 
     SIGNOFF PASS wge_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS wge: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
@@ -64,7 +65,7 @@ Open items:
 * Two of the new proof invariants of `hazard_entry` (a group in the
   matcher's first two stages from another row has age 0 or at most 1)
   and one of `act_headers` (a held slot has all its words) were not seen
-  failing on a bad input; their bad-input runs did not end. `act_headers`
+  failing on a bad input (the last one's bad-input run timed out). `act_headers`
   takes 1,879 s against its 3,600 s time-out.
 * The sensor capture check infers each capture from the ports (the
   throttle request three edges after the 15th clk edge, and the status
