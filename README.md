@@ -34,11 +34,17 @@ checks. Excerpts are in `runs/wge_route9/` and `runs/wge_lane_route8/`.
 `make handoff-collect` wrote the hand-off views from these builds; the
 integration notes list them (`doc/integration.rst`).
 
-Release 1.0 (commit 6fdceb7, lane-route-7 and top-route-8,
-`runs/release_1_0.rst`) passed sign-off at both levels but missed the
-top's VSS drop share (1.245% against 1.2%). Commit e6f0e0f changes only
-the top's M9 straps and their bump feed points. Lane-route-8 has the same
-database as lane-route-7.
+Release 1.0 is commit e6f0e0f, the commit at which `make signoff` passes
+at both levels with every project check. It is rebuilt by `git checkout
+e6f0e0f` in a clean clone with an empty `build/`, then `make signoff`. A
+rebuild of 76d4400, which has the RTL, constraints and flow of e6f0e0f,
+repeated the lane exactly, but the top's summaries from detailed routing
+on and its figures differed (setup +16.4 ps at SS against +22.1 ps;
+`runs/release_1_1.rst`, section 2). The build before it, commit 6fdceb7
+(lane-route-7 and top-route-8, `runs/release_1_0.rst`), passed sign-off at
+both levels but missed the top's VSS drop share (1.245% against 1.2%).
+Commit e6f0e0f changes only the top's M9 straps and their bump feed
+points. Lane-route-8 has the same database as lane-route-7.
 
 The RTL is frozen as of commit f60a6c0. Each later RTL change names its
 reason in its commit message: two lane changes, one from a path report and
@@ -95,7 +101,7 @@ Each target of the requirements is listed with its measured value, from `make si
 | Lane size | about 24,000 cells, 6 regfiles | 20,158 synthesised, 23,132 after repair, tree, hold buffers and ECO | lane-route-8 |
 | Top size | about 14,000 cells, no SRAM | 18,733 synthesised, 24,708 after tree, hold, routing and ECO repair (2,909 hold buffers) | top-route-9 |
 | Engine size | about 206,000 cells, 48 SRAMs | 209,764 logic cells, 48 register files | `scripts/slvt_share.tcl` on the final layouts |
-| Lane utilisation | 52% | 49.8% | lane-route-8 |
+| Lane utilisation | 52% | 49.8%, below the 52% that set the outline (specification, 6.1), because the final layout holds 3,102.2 um2 of logic cells and 34.9 um2 of taps where the outline allowed 3,259 um2 (synthesised area with scan flops, plus 15% growth) and 57.2 um2, and the core rounded to its grids (9,487.5 against 9,439 um2) gives 51.7% even at that allowance. No run record states the cause, so it is worked out here from the committed cell reports (`runs/signoff.csv`, `runs/wge_lane_route6/final_cells.txt` of the same database) | lane-route-8 |
 | Outline | L of 517.914 x 252.720 um (at most 130,900 um2), lane 90.72 x 106.92 um (at most 9,700 um2) | 130,887 um2 and 9,699.8 um2 (goals met) | lane-route-8; top-route-9 |
 | Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on the final layout of top-route-9 |
 | SLVT share | at most 35% | 12.2% of the engine's final cells (top 11.4%, lane 12.3%) | `scripts/slvt_share.tcl` on the final layouts |
