@@ -181,7 +181,22 @@ that its slow view carries, are clocked with the top's mean, and the top's
 tree is delayed at its root where even the shortest chain arrives later.
 Last, the scan chains of both levels are reordered behind the built tree by
 clock-gate group and then by placement, so that a chain crosses from one
-branch to another only once per group.
+branch to another only once per group. A register that the tree builder
+leaves on a net that also feeds branches is delayed on its own, since no
+branch delay reaches it.
+
+The tree is balanced on the placement estimate, whose error differs from
+branch to branch once the tree is routed: long trunk wires come out faster
+than estimated, branches whose delay lies in buffers do not (up to 24 ps
+between subtrees in top-route-8). The top's ECO therefore balances the
+routed tree again on its extracted parasitics. Each branch, from the root
+down, is moved towards the middle of the sinks' range by changing its
+buffer or clock gate to the next faster or slower threshold voltage (a
+``BUFx12`` stage moved by about -3.7 ps in SLVT and +6.8 ps in RVT at SS).
+The cells keep their footprint and pins, so no wire changes. The lanes
+take part as sinks, each at its pin's arrival plus the lane's own mean
+insertion delay, which the lane's views carry from its extracted
+parasitics.
 
 The tree builder gives clock nets double width and spacing. At the top this
 rule is kept on M4 and above and reduced to the default on M1 to M3, where a
@@ -276,6 +291,51 @@ Every exception in the constraints is listed below with its reason.
    * - ``shift``: no hold check from one clock to the other's D pins
      - The tester drives ``clk`` and ``rp_clk`` from one source, and no
        register takes its D pin while ``scan_en`` is high.
+
+4.8 Repair margins
+------------------
+
+Setup and hold are repaired on the placement estimate after the tree and
+on the global-route estimate after global routing, then on extracted
+parasitics in the ECO. The margins below make up for the estimate's error
+so that the ECO is left with only a few endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Endpoints
+     - Hold margin
+     - Reason
+   * - Functional endpoints, tree and global-route repair
+     - 15 ps
+     - The estimate was about 7 ps optimistic against extraction on the
+       lane. On the top's 300 functional endpoints near the margin it erred
+       by up to +15.0 ps at FF (95th percentile +2.4 ps, top-route-9).
+   * - Scan inputs, tree repair
+     - 10 ps
+     - See below.
+   * - Scan inputs, global-route repair
+     - none
+     - Repaired in the ECO instead.
+   * - Every endpoint, ECO
+     - 10 ps
+     - Flat timing across both levels then keeps 5 ps at FF. At 5 ps it read
+       3.7 ps (top-route-6), at 8 ps 4.8 ps (top-route-9), and a rebuild of
+       top-route-9 on another machine read 0.9 ps less.
+
+A scan hop runs from one register's ``QN`` to the next one's ``SI``. After
+the reorder of section 4.4, 5,716 of the top's 6,532 register hops share
+their clock gate and 341 more share a leaf buffer. On such hops the
+estimate's hold error (estimate minus extraction, at FF, on top-route-9's
+routed netlist) has a median of -0.3 ps, is at most +2.0 ps on 99 hops of
+100 near the margin, and is at most +5.5 ps. A hop repaired to 10 ps on the
+estimate therefore reads at least 8 ps after extraction in 99 cases of 100,
+and the worst one still meets hold. The ECO then takes the hops that read
+below its own margin. The 475
+hops between clock gates err by up to +9.6 ps (99th percentile) and are left
+to the ECO. Held to 15 ps like the functional endpoints, 1,217 same-gate
+hops of top-route-9 fell under the margin before repair; at 10 ps, 72 do.
 
 5. Power
 ========

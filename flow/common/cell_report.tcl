@@ -14,7 +14,7 @@ set stem  [file rootname $::env(REPORT_ODB)]
 # Taps and fill are physical only and count apart from the logic cells.
 # Filler cells only close the rows, so they stay out of the utilisation.
 set counts [dict create cells 0 macros 0 taps 0 fill 0 flops 0 scan_flops 0 \
-  clock_gates 0 buffers 0 LVT 0 RVT 0 SLVT 0]
+  clock_gates 0 buffers 0 clock_buffers 0 hold_buffers 0 LVT 0 RVT 0 SLVT 0]
 set cell_area  0.0
 set tap_area   0.0
 set fill_area  0.0
@@ -57,6 +57,15 @@ foreach inst [$block getInsts] {
     add_count clock_gates
   } elseif { [regexp {^(BUF|INV|HB)} $name] } {
     add_count buffers
+    # Tree cells drive clock nets; the resizer names its hold buffers hold*
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        add_count clock_buffers
+      }
+    }
+    if { [string match hold* [$inst getName]] } {
+      add_count hold_buffers
+    }
   }
 
   switch -regexp -- $name {
@@ -81,6 +90,8 @@ puts $report [format "  %-28s %10d" "  registers" [dict get $counts flops]]
 puts $report [format "  %-28s %10d" "  scan registers" [dict get $counts scan_flops]]
 puts $report [format "  %-28s %10d" "  clock gates" [dict get $counts clock_gates]]
 puts $report [format "  %-28s %10d" "  buffers and inverters" [dict get $counts buffers]]
+puts $report [format "  %-28s %10d" "    on clock nets" [dict get $counts clock_buffers]]
+puts $report [format "  %-28s %10d" "    hold buffers" [dict get $counts hold_buffers]]
 foreach vt { LVT RVT SLVT } {
   set share [expr { $total > 0 ? 100.0 * [dict get $counts $vt] / $total : 0.0 }]
   puts $report [format "  %-28s %10d  %5.1f %%" "  $vt" [dict get $counts $vt] $share]

@@ -2,8 +2,8 @@
 # eco.tcl    Timing repair on a routed block, with extracted parasitics
 # =============================================================================
 # Run through the flow's 'run' target after the final report (make top-eco,
-# make lane-eco). ECO_SUPPLY_TCL and ECO_PRE_REPAIR_TCL add a level's own
-# edits.
+# make lane-eco). ECO_SUPPLY_TCL, ECO_CLOCK_TCL and ECO_PRE_REPAIR_TCL add a
+# level's own edits.
 # With ECO_SIGNAL_REPAIR = 0 only the level's supply fix is made.
 # Reads ECO_INPUT_ODB (the routed, filled database of the final report) with
 # its SDC and the extracted SPEF at both corners, repairs what the routed
@@ -56,6 +56,12 @@ if {!$signal_repair} {
   orfs_write_db $::env(ECO_OUTPUT_ODB)
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC) [file rootname $::env(ECO_OUTPUT_ODB)].sdc
   exit
+}
+
+# Level's own clock tree edits. They change cells only for cells of the
+# same footprint and pins, so those keep their place and wires.
+if { [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) != "" } {
+  source $::env(ECO_CLOCK_TCL)
 }
 
 # Cells that exist now keep their place; only the new and resized ones move.

@@ -45,3 +45,10 @@ export WGE_CTS_SDC        = $(SDC_FILE)
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 15
 export TNS_END_PERCENT     = 100
+
+# Scan inputs are held out of the 15 ps margin and repaired at their own
+# (cts_repair.tcl), derived in the specification (4.8): a hop's launch and
+# capture mostly share a clock gate, and the estimate errs there by at most
+# 2 ps in 99 hops of 100 (top-route-9, FF), so 10 ps leaves at least 8 ps
+# after extraction on all but a few, which the ECO repairs.
+export SCAN_HOLD_MARGIN    = 10

@@ -37,26 +37,7 @@ estimate_parasitics -placement
 source $::env(FLOW_COMMON_DIR)/clock_rules.tcl
 clock_rules_on_trunk $::env(CLOCK_ACCESS_LAYERS)
 
-# -----------------------------------------------------------------------------
-# Insertion delay inside the lane
-# -----------------------------------------------------------------------------
-# The lane's views carry the mean clock arrival at its registers, at the
-# slow corner, beside the model (flow/common/abstract.tcl). The model's own
-# longest tree path is 22 ps later than that mean in lane-route-3, and a
-# top balanced to it clocked the lanes' registers about 20 ps before its
-# own (flat timing of top-route-6).
-proc lane_insertion { clock_file } {
-  if { ![file exists $clock_file] } {
-    utl::error FLW 941 "No lane clock arrival file $clock_file."
-  }
-  set stream [open $clock_file]
-  set text   [read $stream]
-  close $stream
-  if { ![regexp {mean_arrival_ps\s+([-0-9.eE]+)} $text -> mean] } {
-    utl::error FLW 942 "No mean arrival in $clock_file."
-  }
-  return $mean
-}
+source $::env(WGE_FLOW)/clock_tree.tcl
 
 # -----------------------------------------------------------------------------
 # Clock arrivals, midway between early and late, as the port budgets count
@@ -126,6 +107,10 @@ source $::env(WGE_FLOW)/cts_balance.tcl
 # Each lane's clock runs from the port along the spine, at mid height of the
 # spine above the notch, then straight to the lane's pin, with a buffer at
 # least every 80 um and the last one beside the pin.
+# The lane's views carry the mean clock arrival at its registers, at the
+# slow corner. The model's own longest tree path is 22 ps later than that
+# mean in lane-route-3, and a top balanced to it clocked the lanes'
+# registers about 20 ps before its own (flat timing of top-route-6).
 set insertion [lane_insertion $::env(WGE_LANE_CLOCK_SLOW)]
 set top_start [top_mean_arrival]
 utl::info FLW 943 [format "Lane registers' mean insertion delay %.1f ps (slow view); top registers' mean arrival %.1f ps." \
@@ -397,7 +382,9 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 # The sensor's EN and SEL registers sit behind the divider, the gate and an
 # inverter, about 450 ps after the registers that feed them, and the lane
 # foot registers face the lanes' own trees.
-repair_timing_helper
+# Scan inputs take their own hold margin (scan_hold.tcl).
+source $::env(FLOW_COMMON_DIR)/scan_hold.tcl
+repair_timing_scan_apart
 detailed_placement
 check_placement
 estimate_parasitics -placement

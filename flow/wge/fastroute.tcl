@@ -14,3 +14,9 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Scan inputs stay out of this stage's hold repair: they were repaired at
+# their own margin after the tree, and the ECO repairs them again on
+# extracted parasitics.
+source $::env(FLOW_COMMON_DIR)/scan_hold.tcl
+hold_repair_without_scan

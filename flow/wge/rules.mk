@@ -36,6 +36,7 @@ WGE_RTL          = $(filter-out $(ROOT)/rtl/wge_lane% $(ROOT)/rtl/wge_bank_ram.s
 WGE_LANE_VIEWS   = $(addprefix $(BUILD)/wge_lane/abstract/,wge_lane.lef wge_lane_slow.lib wge_lane_fast.lib)
 WGE_SENSOR_VIEWS = $(addprefix $(ROOT)/views/,wge_sensor.lef wge_sensor_slow.lib wge_sensor_fast.lib)
 WGE_LANE_GDS     = $(BUILD)/wge_lane/final.gds
+WGE_LANE_CLOCK   = $(BUILD)/wge_lane/abstract/wge_lane_slow.clock
 
 .PHONY: top top-synth top-floorplan top-place top-bumps top-image top-cts top-route top-final top-eco
 
@@ -112,7 +113,7 @@ top-cts: $(WGE_WORK)/cts.odb
 $(WGE_WORK)/cts.odb: $(WGE_WORK)/placed.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/cts.mk \
                      $(WGE_FLOW_DIR)/cts_prepare.tcl $(WGE_FLOW_DIR)/cts_repair.tcl $(COMMON_FLOW)/scan_reorder.tcl $(COMMON_FLOW)/macro_clock_pins.tcl \
                      $(COMMON_FLOW)/clock_rules.tcl \
-                     $(WGE_FLOW_DIR)/cts_balance.tcl \
+                     $(WGE_FLOW_DIR)/cts_balance.tcl $(WGE_FLOW_DIR)/clock_tree.tcl $(COMMON_FLOW)/scan_hold.tcl \
                      $(COMMON_FLOW)/timing_summary.tcl $(WGE_LANE_VIEWS)
 	rm -f $(WGE_RESULTS)/4_* $(WGE_REPORTS)/4_*
 	$(call wge_flow,do-cts,$(DONT_USE_PNR)) \
@@ -129,7 +130,7 @@ $(WGE_WORK)/cts.odb: $(WGE_WORK)/placed.odb $(WGE_CONFIG) $(WGE_FLOW_DIR)/cts.mk
 # -----------------------------------------------------------------------------
 top-route: $(WGE_WORK)/routed.odb
 
-$(WGE_WORK)/grt.odb: $(WGE_WORK)/cts.odb $(WGE_FLOW_DIR)/route.mk $(WGE_FLOW_DIR)/fastroute.tcl \
+$(WGE_WORK)/grt.odb: $(WGE_WORK)/cts.odb $(WGE_FLOW_DIR)/route.mk $(WGE_FLOW_DIR)/fastroute.tcl $(COMMON_FLOW)/scan_hold.tcl \
                      $(COMMON_FLOW)/grt_summary.tcl $(COMMON_FLOW)/timing_summary.tcl
 	rm -f $(WGE_RESULTS)/5_* $(WGE_REPORTS)/5_* $(WGE_REPORTS)/congestion*.rpt
 	$(call wge_flow,do-5_1_grt,$(DONT_USE_PNR)) \
@@ -164,17 +165,20 @@ $(WGE_WORK)/final_pre_eco.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summa
 
 # The ECO repairs setup and hold on extracted parasitics, where 5 ps
 # covers the difference between the flow's and sign-off's timing of the
-# same SPEF. Hold takes 8 ps, so that flat timing across both levels keeps
-# 5 ps at FF: at 5 ps, sign-off read 3.7 ps (top-route-6).
+# same SPEF. Hold takes 10 ps, so that flat timing across both levels keeps
+# 5 ps at FF on any machine: at 5 ps sign-off read 3.7 ps (top-route-6), at
+# 8 ps 4.8 ps (top-route-9), and a rebuild of top-route-9 on another
+# machine read 0.9 ps less.
 # WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed;
 # WGE_ECO_FULL_REROUTE = 1 routes every signal net again from its guides.
 WGE_ECO_SETUP_MARGIN  ?= 5
-WGE_ECO_HOLD_MARGIN   ?= 8
+WGE_ECO_HOLD_MARGIN   ?= 10
 WGE_ECO_SIGNAL_REPAIR ?= 1
 WGE_ECO_FULL_REROUTE  ?= 0
 
 $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/clock_rules.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
                       $(WGE_FLOW_DIR)/eco_supply.tcl $(WGE_FLOW_DIR)/eco_sensor.tcl \
+                      $(WGE_FLOW_DIR)/eco_clock.tcl $(WGE_FLOW_DIR)/clock_tree.tcl $(WGE_LANE_CLOCK) \
                       $(COMMON_FLOW)/timing_summary.tcl
 	rm -f $(WGE_RESULTS)/6_1_fill.* $(WGE_RESULTS)/6_final.* $(WGE_REPORTS)/6_eco_*
 	cp $< $(WGE_RESULTS)/6_eco_in.odb
@@ -183,7 +187,8 @@ $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(CO
 	  ECO_INPUT_SPEF=$(WGE_WORK)/final_pre_eco.spef ECO_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
 	  ECO_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) \
 	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR) ECO_FULL_REROUTE=$(WGE_ECO_FULL_REROUTE) \
-	  ECO_SUPPLY_TCL=$(WGE_FLOW_DIR)/eco_supply.tcl ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_sensor.tcl)
+	  ECO_SUPPLY_TCL=$(WGE_FLOW_DIR)/eco_supply.tcl ECO_CLOCK_TCL=$(WGE_FLOW_DIR)/eco_clock.tcl \
+	  ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_sensor.tcl)
 	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
 	cat $(WGE_WORK)/eco_summary.txt
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
@@ -194,6 +199,9 @@ $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(CO
 	cp $(WGE_RESULTS)/6_final.v $(WGE_WORK)/final.v
 	cp $(WGE_RESULTS)/6_final.spef $(WGE_WORK)/final.spef
 	cp $(WGE_RESULTS)/6_final.odb $@
+
+# The lane's mean insertion is written beside its slow view
+$(WGE_LANE_CLOCK): $(BUILD)/wge_lane/abstract/wge_lane_slow.lib ;
 
 $(WGE_WORK)/final.gds: $(WGE_WORK)/final.odb $(WGE_LANE_GDS)
 	$(call wge_flow,do-gds,$(DONT_USE_PNR)) \

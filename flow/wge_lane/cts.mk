@@ -43,3 +43,9 @@ export LANE_CTS_SDC        = $(LANE_SDC)
 # margin suffices.
 export HOLD_SLACK_MARGIN   = 14
 export SETUP_SLACK_MARGIN  = 5
+
+# Scan inputs are held out of the 14 ps margin and repaired at their own
+# (flow/common/scan_hold.tcl). On the lane's scan hops that share a clock
+# gate the estimate errs by at most 1.8 ps in 99 hops of 100 (lane-route-8,
+# FF), as at the top (specification, 4.8).
+export SCAN_HOLD_MARGIN    = 10

@@ -183,7 +183,9 @@ write_timing_summary $summary "After the tree, before repair (placement parasiti
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
-repair_timing_helper
+# Scan inputs take their own hold margin (scan_hold.tcl).
+source $::env(FLOW_COMMON_DIR)/scan_hold.tcl
+repair_timing_scan_apart
 detailed_placement
 check_placement
 estimate_parasitics -placement

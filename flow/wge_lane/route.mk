@@ -10,6 +10,9 @@
 # Signal and clock nets stop at M6 (MAX_ROUTING_LAYER, floorplan.mk); the
 # tree routes on M4 to M6. The stage repairs slew, capacitance, setup and
 # hold again on global-route parasitics, with the hold margin of cts.mk.
+# Scan inputs stay out of this repair (flow/common/scan_hold.tcl) and are
+# repaired again in the ECO on extracted parasitics.
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/scan_hold_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_summary.tcl
 
 # ----------------------------------------------------------------------------

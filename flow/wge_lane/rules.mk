@@ -103,7 +103,7 @@ lane-cts: $(LANE_WORK)/cts.odb $(LANE_WORK)/cts_cells.txt
 
 $(LANE_WORK)/cts.odb: $(LANE_WORK)/placed.odb $(LANE_FLOW)/cts.mk \
                       $(LANE_FLOW)/cts_prepare.tcl $(LANE_FLOW)/cts_repair.tcl $(COMMON_FLOW)/scan_reorder.tcl $(COMMON_FLOW)/macro_clock_pins.tcl \
-                      $(COMMON_FLOW)/timing_summary.tcl $(LANE_SDC_FILES)
+                      $(COMMON_FLOW)/scan_hold.tcl $(COMMON_FLOW)/timing_summary.tcl $(LANE_SDC_FILES)
 	rm -f $(LANE_RESULTS)/4_* $(LANE_REPORTS)/4_*
 	$(call lane_flow,do-cts,$(DONT_USE_PNR)) \
 	  > $(LANE_LOGS)/cts.make.log 2>&1 || { tail -30 $(LANE_LOGS)/cts.make.log; exit 1; }
@@ -122,6 +122,7 @@ $(LANE_WORK)/cts_cells.txt: $(LANE_WORK)/cts.odb $(COMMON_FLOW)/cell_report.tcl
 lane-grt: $(LANE_WORK)/grt.odb
 
 $(LANE_WORK)/grt.odb: $(LANE_WORK)/cts.odb $(LANE_FLOW)/route.mk \
+                      $(COMMON_FLOW)/scan_hold.tcl $(COMMON_FLOW)/scan_hold_route.tcl \
                       $(COMMON_FLOW)/grt_summary.tcl $(COMMON_FLOW)/timing_summary.tcl
 	rm -f $(LANE_RESULTS)/5_* $(LANE_REPORTS)/5_* $(LANE_REPORTS)/congestion*.rpt
 	$(call lane_flow,do-5_1_grt,$(DONT_USE_PNR)) \
