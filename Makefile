@@ -138,20 +138,35 @@ handoff_copy = cp $(1) $(HANDOFF)/$(2) \
 # $(call handoff_made,FILE,SOURCE,RUN,STEP): a file written by this step
 handoff_made = printf '%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' 'checkout' '$(4)' >> $(HANDOFF)/origins.tsv
 
-# $(call handoff_abstract,CORNER): the engine's Liberty, written by the
-# lane's abstract script in the flow's environment, with the lanes and the
-# sensor at the same corner and the SDC without input drivers
+# $(call handoff_abstract,CORNER,FOLDER): the engine's Liberty as
+# write_timing_model writes it, in FOLDER/abstract, by the lane's abstract
+# script in the flow's environment, with the lanes and the sensor at the
+# same corner and the SDC without input drivers
 handoff_abstract = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-                     DESIGN_CONFIG=$(WGE_CONFIG) WORK_HOME=$(HANDOFF_WORK)/flow FLOW_VARIANT=base \
+                     DESIGN_CONFIG=$(WGE_CONFIG) WORK_HOME=$(2)/flow FLOW_VARIANT=base \
                      NUM_CORES=$(HANDOFF_CORES) PYTHON_EXE=$(FLOW_PYTHON) WGE_ROOT=$(ROOT) WGE_BUILD=$(BUILD) LANE_ABSTRACT=$(HANDOFF_LANE_BUILD)/abstract \
                      DONT_USE_CELLS='$(DONT_USE_PNR)' \
                      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(HANDOFF_LANE_BUILD)/abstract/wge_lane_typical.lib $(ROOT)/views/wge_sensor_typical.lib' \
                      run RUN_SCRIPT=$(COMMON_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
                      CORNERS=$(1) ABSTRACT_CORNER=$(1) ABSTRACT_ODB=$(HANDOFF_TOP_BUILD)/final.odb \
-                     ABSTRACT_DIR=$(HANDOFF_WORK)/abstract ABSTRACT_SDC=$(HANDOFF_SCRIPTS)/wge_views.sdc \
+                     ABSTRACT_DIR=$(2)/abstract ABSTRACT_SDC=$(HANDOFF_SCRIPTS)/wge_views.sdc \
                      ABSTRACT_CLOCKS=propagated ABSTRACT_SPEF=$(SIGNOFF_OUT)/wge/parasitics/$(call kit_corner,$(1)).spef \
-                     > $(HANDOFF_WORK)/abstract_$(1).log 2>&1 \
-                   && test -s $(HANDOFF_WORK)/abstract/wge_$(1).lib || { tail -30 $(HANDOFF_WORK)/abstract_$(1).log; exit 1; }
+                     > $(2)/abstract_$(1).log 2>&1 \
+                   && test -s $(2)/abstract/wge_$(1).lib || { tail -30 $(2)/abstract_$(1).log; exit 1; }
+
+# $(call handoff_clock_tree,CORNER,FOLDER,LIBERTY): that Liberty with the
+# clk pin's clock-tree paths from make flat-sta's arrivals at the corner.
+# write_timing_model takes a lane's clk pin as the latest sink by its
+# latency including the lane's internal tree, but writes only the pin's
+# part, which puts the minimum above the maximum.
+handoff_clock_tree = python3 $(HANDOFF_SCRIPTS)/clock_tree_paths.py --lib $(2)/abstract/wge_$(1).lib --corner $(1) \
+                       --arrivals $(CHECKS_WORK)/flat_sta/clk_arrivals.$(1).txt \
+                       --run '$(HANDOFF_TOP_RUN) and $(HANDOFF_LANE_RUN)' --out $(3)
+
+# $(call handoff_check_clock_tree,FOLDER): the clk tree paths of the engine's
+# Liberty in FOLDER at each corner against make flat-sta's arrivals
+handoff_check_clock_tree = python3 $(HANDOFF_SCRIPTS)/check_clock_tree.py --arrivals $(CHECKS_WORK)/flat_sta \
+                             $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/wge_$(corner).lib)
 
 # $(call handoff_sdc,LEVEL,MODE,CORNER,NETLIST,SPEF_DIR,LIBS,RUN): one hand-off SDC
 handoff_sdc = FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
@@ -169,10 +184,12 @@ handoff_budgets = FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(HANDOFF_KIT_DIR) BUDG
                     > $(HANDOFF_WORK)/budgets_$(1)_$(2).log 2>&1 \
                   || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/budgets_$(1)_$(2).log; exit 1; }
 
-# Reports of make flat-sta
-FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_WORK)/flat_sta.$(mode).$(corner).log \
+# Reports of make flat-sta, with the clk arrivals of the engine's model
+FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(CHECKS_WORK)/flat_sta.$(mode).$(corner).log \
                  $(foreach check,setup hold,$(CHECKS_WORK)/flat_sta/$(mode)_$(corner)_$(check).txt \
-                   $(CHECKS_WORK)/flat_sta/$(mode)_$(corner)_$(check)_lanes.txt)))
+                   $(CHECKS_WORK)/flat_sta/$(mode)_$(corner)_$(check)_lanes.txt))) \
+               $(foreach corner,$(HANDOFF_CORNERS),$(CHECKS_WORK)/flat_sta/clk_arrivals.$(corner).txt \
+                 $(CHECKS_WORK)/flat_sta/clk_latency.$(corner).txt)
 
 .PHONY: handoff handoff-collect handoff-demo
 
@@ -196,9 +213,11 @@ handoff-collect:
 	grep '^PASS\|^FAIL\|^NOTE' $(HANDOFF_WORK)/engine_lef.log
 	$(call handoff_made,wge/wge.lef,build/wge/final.odb,$(HANDOFF_TOP_RUN),scripts/handoff/engine_lef.tcl)
 	$(call handoff_made,wge/wge_pins.txt,build/wge/final.odb,$(HANDOFF_TOP_RUN),scripts/handoff/engine_lef.tcl)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_abstract,$(corner)) \
-	  && cp $(HANDOFF_WORK)/abstract/wge_$(corner).lib $(HANDOFF)/wge/ \
-	  && $(call handoff_made,wge/wge_$(corner).lib,build/wge/final.odb,$(HANDOFF_TOP_RUN),flow/common/abstract.tcl with scripts/handoff/wge_views.sdc) &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_abstract,$(corner),$(HANDOFF_WORK)) \
+	  && $(call handoff_clock_tree,$(corner),$(HANDOFF_WORK),$(HANDOFF)/wge/wge_$(corner).lib) \
+	  && $(call handoff_made,wge/wge_$(corner).lib,build/wge/final.odb and build/checks/flat_sta/clk_arrivals.$(corner).txt,$(HANDOFF_TOP_RUN) and $(HANDOFF_LANE_RUN),flow/common/abstract.tcl with scripts/handoff/wge_views.sdc then scripts/handoff/clock_tree_paths.py) &&) true
+	set -o pipefail; $(call handoff_check_clock_tree,$(HANDOFF)/wge) | tee $(HANDOFF)/timing/clock_tree_check.txt
+	$(call handoff_made,timing/clock_tree_check.txt,wge/wge_*.lib and build/checks/flat_sta/clk_arrivals.*.txt,$(HANDOFF_TOP_RUN) and $(HANDOFF_LANE_RUN),scripts/handoff/check_clock_tree.py)
 	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/gds_tree.py $(HANDOFF)/wge/wge.gds > $(HANDOFF)/wge/wge_gds_cells.txt \
 	  || { grep '^FAIL' $(HANDOFF)/wge/wge_gds_cells.txt; exit 1; }
 	grep '^PASS\|^FAIL\|^NOTE' $(HANDOFF)/wge/wge_gds_cells.txt
@@ -242,7 +261,8 @@ handoff-collect:
 # The SDC check gets the
 # engine's functional SDC at SS with the drain port's ready input 20 ps
 # later, the GDS listing the lane's GDS, the LEF writer the lane's database
-# (no notch), the sensor note a slow view with DONE at 13 ns, and the
+# (no notch), the sensor note a slow view with DONE at 13 ns, the clock-tree
+# check the engine's Liberty as write_timing_model wrote it, and the
 # manifest an origin without its file.
 HANDOFF_DEMO := $(HANDOFF_WORK)/demo
 
@@ -266,6 +286,8 @@ handoff-demo:
 	sed 's/values ("14000")/values ("13000")/' $(ROOT)/views/wge_sensor_slow.lib > $(HANDOFF_DEMO)/wge_sensor_slow.lib
 	@$(call handoff_must_fail,sensor_note,python3 $(HANDOFF_SCRIPTS)/sensor_note.py --lef $(ROOT)/views/wge_sensor.lef \
 	  --lib slow=$(HANDOFF_DEMO)/wge_sensor_slow.lib --out $(HANDOFF_DEMO)/sensor_note.txt)
+	test -s $(HANDOFF_WORK)/abstract/wge_slow.lib
+	@$(call handoff_must_fail,clock_tree,$(call handoff_check_clock_tree,$(HANDOFF_WORK)/abstract))
 	printf 'missing.lef\tviews/wge_sensor.lef\tnone\trepository\tdemo\n' > $(HANDOFF_DEMO)/manifest/origins.tsv
 	@$(call handoff_must_fail,manifest,python3 $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_DEMO)/manifest --root $(ROOT))
 
@@ -305,3 +327,63 @@ formal-lane:
 	  fi; \
 	else echo "FAIL   formal $(FORMAL_COVER): $$(grep -m 1 'DONE' $$log)"; failed=1; fi; \
 	exit $$failed
+
+# Failing inputs for three invariants of the proofs above that no lane
+# mutant breaks (tests/cases/formal_bad/). Each case copies rtl/ and
+# formal/ into FORMAL_BAD_WORK, applies its patch to the copy and runs its
+# task of wge_lane_mutants.sby, with the task's own script and z3 engine,
+# as a bounded model check to the depth in cases.tsv. A case counts only
+# when the run fails within FORMAL_BAD_TIMEOUT on the one assertion that
+# cases.tsv names. A pass, a time-out or any other failing assertion is a
+# miss, and formal-bad then fails. The two age invariants relate ghost
+# registers that the proof sets from the same row start, so no RTL change
+# breaks them, and their patches change the proof's ghost counter. The
+# cases are separate targets, so make -j3 formal-bad runs them in parallel.
+FORMAL_BAD_WORK    := $(BUILD)/formal_bad
+FORMAL_BAD_INPUTS  := $(ROOT)/tests/cases/formal_bad
+FORMAL_BAD_CASES   := held_words m1_age m2_age
+FORMAL_BAD_TIMEOUT := 1800
+FORMAL_BAD_RUNS    := $(addprefix formal-bad-,$(FORMAL_BAD_CASES))
+formal_bad_line     = printf '%-11s %-13s %-24s %-36s %-9s %-8s %-5s %-8s %-36s %s\n'
+
+.PHONY: formal-bad $(FORMAL_BAD_RUNS)
+formal-bad: $(FORMAL_BAD_RUNS)
+	@$(formal_bad_line) invariant task "bad input" "named assertion" expected seen step seconds "failed assertions" verdict \
+	  > $(FORMAL_BAD_WORK)/summary.txt
+	@failed=0; for name in $(FORMAL_BAD_CASES); do \
+	  if [ -s $(FORMAL_BAD_WORK)/$$name.result ]; then cat $(FORMAL_BAD_WORK)/$$name.result; \
+	  else $(formal_bad_line) $$name - - - FAIL none - - "no result" MISS; fi; \
+	  grep -q ' OK$$' $(FORMAL_BAD_WORK)/$$name.result 2> /dev/null || failed=1; \
+	done >> $(FORMAL_BAD_WORK)/summary.txt; \
+	cat $(FORMAL_BAD_WORK)/summary.txt; \
+	exit $$failed
+
+# Each case writes one summary line to $(FORMAL_BAD_WORK)/<case>.result
+$(FORMAL_BAD_RUNS): formal-bad-%:
+	@dir=$(FORMAL_BAD_WORK)/$*; rm -rf $$dir $$dir.log $$dir.result; mkdir -p $$dir/views; \
+	cp -r $(ROOT)/rtl $(ROOT)/formal $$dir/; cp $(ROOT)/views/fakeregfile_64x64.sv $$dir/views/; \
+	IFS=$$'\t' read -r name task patch depth file text < <(awk -F '\t' '$$1 == "$*"' $(FORMAL_BAD_INPUTS)/cases.tsv); \
+	sby_file=$$dir/formal/formal_bad.sby; seen=ERROR; step=-; seconds=-; where=-; line=0; \
+	sed -e 's/^~hazard_entry_cover: mode prove$$/~hazard_entry_cover: mode bmc/' \
+	    -e "s/^$$task: depth [0-9]*$$/$$task: depth $$depth/" \
+	    -e "s/^$$task: timeout [0-9]*$$/$$task: timeout $(FORMAL_BAD_TIMEOUT)/" \
+	    $$dir/formal/wge_lane_mutants.sby > $$sby_file; \
+	if [ "$$name" != "$*" ]; then where="no line in cases.tsv"; \
+	elif ! patch -s -p1 -d $$dir < $(FORMAL_BAD_INPUTS)/$$patch > $$dir.log 2>&1; then where="patch does not apply"; \
+	elif ! grep -qx '~hazard_entry_cover: mode bmc' $$sby_file || ! grep -qx "$$task: depth $$depth" $$sby_file \
+	  || ! grep -qx "$$task: timeout $(FORMAL_BAD_TIMEOUT)" $$sby_file || ! grep -q "^$$task: smtbmc .* z3 " $$sby_file; then \
+	  where="task options not set"; \
+	elif [ "$$(grep -cF -- "$$text" $$dir/formal/$$file)" != 1 ]; then where="assertion not found once"; \
+	else \
+	  line=$$(grep -nF -- "$$text" $$dir/formal/$$file | cut -d: -f1); \
+	  start=$$(date +%s); \
+	  ( cd $$dir/formal && timeout $$(( $(FORMAL_BAD_TIMEOUT) + 300 )) sby -f -d $$dir/run formal_bad.sby $$task ) >> $$dir.log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  seen=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$dir.log | head -n 1); seen=$${seen:-ERROR}; \
+	  failures=$$(sed -n 's/.*summary: *failed assertion .* at \([^ ]*\):\([0-9]*\)\.[^ ]* step \([0-9]*\)$$/\1:\2 \3/p' $$dir.log | sort -u); \
+	  where=$$(echo "$$failures" | cut -d ' ' -f 1 | sort -u | paste -sd ,); where=$${where:--}; \
+	  step=$$(echo "$$failures" | cut -d ' ' -f 2 | sort -u | paste -sd ,); step=$${step:--}; \
+	fi; \
+	verdict=MISS; if [ "$$seen" = FAIL ] && [ "$$where" = "$$file:$$line" ]; then verdict=OK; fi; \
+	$(formal_bad_line) $* "$$task" "$$patch" "$$file:$$line" FAIL "$$seen" "$$step" "$$seconds" "$$where" $$verdict \
+	  > $$dir.result

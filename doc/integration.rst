@@ -199,14 +199,69 @@ eight lanes                            414.3 mW      51.79 mW each, lane-route-8
 sensor                                 0.1 mW        the requirements' figure
 top logic and clock tree               6.0 mW        top-route-9 (clock 3.5 mW)
 engine, ``func``                       420.4 mW      top-route-9
-engine, ``shift``                      not measured  no shift-mode activity was run
+engine, ``shift``                      153.1 mW      top-route-9, section 5.3
 =====================================  ============  =====================================
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The register files' power is only what their Liberty views
 state, so the lane's power is an estimate.
 
-5.3 Static IR drop
+5.3 Scan shift power
+--------------------
+
+Shift power is computed by OpenSTA on the routed databases of lane-route-8
+and top-route-9 (release 1.0) with their extracted parasitics, at the
+typical corner that sign-off uses for power, with ``clk`` and ``rp_clk`` at
+100 MHz and ``scan_en`` and ``test_mode`` at 1 (``make shift-power``). No
+simulation is run. The activity is set as follows:
+
+- Every scan register output and the lockup latch changes on half the
+  shift cycles (0.5 per cycle, duty 0.5), as with random scan data.
+- ``test_mode`` holds every clock gate open, so the trees of ``clk`` and
+  ``rp_clk`` toggle at 100 MHz up to every register and register file
+  clock pin.
+- The register files' read data changes at 0.5 per cycle, as the scan
+  data does.
+- A lane's inputs change at 0.5 per cycle, the rate that the top's run
+  finds at the lane pins. At the top the tester holds every input but
+  ``scan_in``, with ``rst_n`` high.
+- All other logic takes the activity that OpenSTA propagates from these.
+  Glitches are not counted.
+
+Each register file also gets the fixed figure of the requirements (2.5 mW
+per accumulator bank, 1.2 mW per stream buffer) and the sensor 0.1 mW, as
+sign-off adds them to the functional figure. The lanes' Liberty views hold
+no power, so the top adds eight times the lane's own shift figure. The
+results are listed below in mW, with the functional workload figures of
+release 1.0 (``test=workload``) for comparison.
+
+==================================  ========  =========  =======  =======
+Part                                Internal  Switching  Leakage  Total
+==================================  ========  =========  =======  =======
+lane registers                      0.397     0.126      0.009    0.531
+lane combinational logic            0.755     0.724      0.030    1.509
+lane clock tree                     0.156     0.117      0.004    0.277
+lane register files, Liberty        3.238     0.050      0.773    4.061
+lane register files, fixed figures                                12.400
+lane, ``shift``                                                   18.778
+lane, ``func``                                                    51.79
+top registers                       0.729     0.267      0.019    1.014
+top combinational logic             0.399     0.735      0.034    1.169
+top clock tree                      0.362     0.190      0.010    0.562
+sensor, view and fixed figure                 0.001               0.101
+eight lanes                                                       150.224
+engine, ``shift``                                                 153.07
+engine, ``func``                                                  420.4
+==================================  ========  =========  =======  =======
+
+Shift takes 36% of the functional power at both levels. The fixed figures
+are functional-mode assumptions and make up 12.4 mW of each lane's shift
+figure. Without them the lane takes 6.38 mW and the engine 53.77 mW. The
+clock tree takes 1.5% of the lane's shift power and 1.8% of the engine's
+(2.78 mW). Sign-off does not measure shift power, and the register files
+have typical-only views, so these figures are estimates.
+
+5.4 Static IR drop
 ------------------
 
 The 3% core limit counts from the bump pads to the cells and is shared
@@ -248,17 +303,7 @@ Clock         SS              TT              FF
 ============  ==============  ==============  ==============
 
 The ``clk`` registers on port paths lie within 28.2 ps of the mean at SS
-(limit 53.3 ps). The timing model's clock pins carry the tree's paths to
-its sinks as ``min_clock_tree_path`` and ``max_clock_tree_path``. On
-top-route-9 the model gives ``clk`` at SS a minimum of 402.8 ps and a
-maximum of 297.4 ps for a rising edge, the two the wrong way round. The
-model writer picks the latest sink by its latency including a lane clock
-pin's internal clock-tree latency (lane 1: 297.4 ps at the pin and
-227.9 ps inside, on top-route-8), but writes only the pin's part, while the
-minimum is a top register with no internal part. Flat timing puts the
-block's registers at 416.7 to 514.2 ps and the lanes' registers at 457.3
-to 528.0 ps (``make flat-sta``, SS). Use the arrivals above, not those two
-arcs. The external delays are those of the interface
+(limit 53.3 ps). The external delays are those of the interface
 specification, section 3.2: 430 ps on operand inputs and ``drn_ready``,
 480 ps on ``opd_ready`` and drain outputs, 530 ps on ``thr_req`` and 4.5 ns
 each way on the register port, with zero minimum delay. Each input is
@@ -272,6 +317,36 @@ and are bounded to one core period.
 The Liberty models were written without input drivers, one corner a
 session, with the clocks propagated and the lanes and sensor at the same
 corner, and with the scan enables free so that the scan arcs are kept.
+
+The model's ``clk`` pin carries the earliest and the latest clock arrival
+at the registers of both levels, the block's own and the lanes', as
+``min_clock_tree_path`` and ``max_clock_tree_path``, for a rising and for a
+falling edge at the pin. ``make handoff`` sets these values from flat
+timing across both levels (``make flat-sta``, functional mode, at each
+corner), measured as the rest of the model is written: without on-chip
+variation derates, without source latency and with no driver on the pin.
+``write_timing_model`` cannot give them itself, because it counts each
+lane as one sink at the lane's ``clk`` pin and writes only the delay to
+that pin, without the lane's own tree. A comment at the head of each Liberty file names the flat run, the
+register behind each value and the value that ``write_timing_model``
+wrote. ``rp_clk`` reaches only the block's own registers, and its paths are
+those of ``write_timing_model``. A project check, run by ``make checks``
+and ``make handoff``, holds the ``clk`` paths at each corner to the flat
+arrivals within 1 ps and the minimum to no more than the maximum.
+
+The flat arrivals on top-route-9 and lane-route-8 are listed below
+(``make flat-sta``), with the top-level register
+``u_act_compressor.out_word[50]`` earliest and a register of
+``u_crossbar`` in a lane latest at every corner.
+
+=============================  ==========  ==========  ==========
+``clk`` arrival                SS          TT          FF
+=============================  ==========  ==========  ==========
+earliest, rising edge          402.8 ps    306.7 ps    252.3 ps
+latest, rising edge            528.8 ps    398.1 ps    323.8 ps
+earliest, falling edge         450.2 ps    327.6 ps    261.8 ps
+latest, falling edge           595.4 ps    423.1 ps    337.2 ps
+=============================  ==========  ==========  ==========
 
 7. Reset
 ========

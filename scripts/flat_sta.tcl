@@ -3,7 +3,8 @@
 # ============================================================================
 # sta -exit, one mode and one corner a session, with the environment:
 #   FLAT_MODE          func or shift (sdc/wge_MODE.sdc)
-#   FLAT_CORNER        slow (SS, maximum RC) or fast (FF, minimum RC)
+#   FLAT_CORNER        slow (SS, maximum RC), typical (TT) or fast (FF,
+#                      minimum RC)
 #   FLAT_TOP_NETLIST   the top's final netlist
 #   FLAT_LANE_NETLIST  the lane's final netlist (module wge_lane)
 #   FLAT_TOP_SPEF      the top's parasitics at this corner
@@ -11,7 +12,9 @@
 #   FLAT_PARASITICS    none, for a run on placed netlists without SPEF; its
 #                      figures are marked and are no sign-off figures
 #   FLAT_REPORT_DIR    folder for the path reports
-# Setup is judged at the slow corner, hold at both, as the requirements ask.
+# Setup is judged at the slow corner, hold at the slow and fast corners, as
+# the requirements ask. The functional session also writes the clk arrivals
+# that the engine's timing model carries (clk_arrivals.CORNER.txt).
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
@@ -30,6 +33,9 @@ if {!$no_spef} {
   set lane_spef [required_file $title [required_env $title FLAT_LANE_SPEF]]
 }
 file mkdir $reports
+if {$mode == "func"} {
+  file delete [file join $reports clk_arrivals.$corner.txt]
+}
 
 # ============================================================================
 # Libraries of the corner
@@ -37,8 +43,9 @@ file mkdir $reports
 
 switch $corner {
   slow    { set kit_corner SS; set view slow }
+  typical { set kit_corner TT; set view typical }
   fast    { set kit_corner FF; set view fast }
-  default { cannot_run $title "unknown corner $corner (slow or fast)" }
+  default { cannot_run $title "unknown corner $corner (slow, typical or fast)" }
 }
 
 # The kit's views, with the clock gates' sequential views copied without
@@ -167,8 +174,10 @@ foreach {check side} {setup max hold min} {
   set across    [expr {$across == "none" ? $across : [format "%.1f" $across]}]
   set text      [format "worst %.1f ps, TNS %.1f ps, %d failing endpoints; worst through a lane pin %s ps" \
                    $worst $total $failing $across]
-  if {$check == "setup" && $corner == "fast"} {
+  if {$check == "setup" && $corner != "slow"} {
     note $check "$mode/$corner $text (setup is closed at the slow corner)"
+  } elseif {$check == "hold" && $corner == "typical"} {
+    note $check "$mode/$corner $text (hold is closed at the slow and fast corners)"
   } else {
     judge $check [expr {$worst >= 0.0}] "$mode/$corner $text"
   }
@@ -223,5 +232,95 @@ if {[llength $all]} {
   note skew [format "%s/%s clk across both levels %.1f ps" $mode $corner \
     [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
+
+# ============================================================================
+# Clock-tree paths of the engine's timing model
+# ============================================================================
+# Earliest and latest clk arrival at the registers of both levels, for a
+# rise and for a fall at the clk port, as write_timing_model measures them
+# for the engine's Liberty: without derates, without source latency and
+# with no driver at the clk port. The model is written with the functional
+# constraints, so only the functional session writes them. Derates and the
+# driver are removed only here, after every figure above.
+if {$mode != "func"} {
+  finish $title
+}
+
+unset_timing_derate
+set_clock_latency -source 0 [get_clocks clk]
+
+# OpenSTA has no command that removes a driving cell. A null cell leaves
+# the port with no transition, as the engine's views SDC does.
+set clk_port [get_ports clk]
+sta::set_drive_cell_cmd NULL NULL $clk_port NULL 0 0 NULL \
+  [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
+set port_slew [get_property $clk_port slew_max]
+judge clk_driver [expr {$port_slew == 0.0}] [format "clk port slew %.1f ps with the driver removed" $port_slew]
+
+# Registers as in the insertion figures above, so clock gates are left out;
+# the lanes' register files count, as they do in the model writer's view
+sta::worst_slack_cmd max
+set registers 0
+set extremes [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[::clock_arrival::active_edge $vertex] eq ""} {
+    continue
+  }
+  set clocked 0
+  foreach transition {rise fall} {
+    foreach {side word} {min earliest max latest} {
+      dict for {key time} [::clock_arrival::edges $vertex $transition $side] {
+        lassign $key clock path_corner edge
+        if {$clock != "clk"} {
+          continue
+        }
+        set clocked 1
+        set time [expr {1e12 * $time}]
+        if {[dict exists $extremes $edge $word]} {
+          set held [lindex [dict get $extremes $edge $word] 0]
+          if {($side == "min" && $time >= $held) || ($side == "max" && $time <= $held)} {
+            continue
+          }
+        }
+        dict set extremes $edge $word [list $time [get_full_name $pin]]
+      }
+    }
+  }
+  incr registers $clocked
+}
+
+set found [expr {$registers > 0}]
+foreach edge {rise fall} {
+  foreach word {earliest latest} {
+    if {![dict exists $extremes $edge $word]} {
+      set found 0
+    }
+  }
+}
+judge model_arrivals $found "$registers register clk pins reached by clk, both edges found"
+if {!$found} {
+  finish $title
+}
+
+set arrivals [file join $reports clk_arrivals.$corner.txt]
+set stream [open $arrivals.part w]
+puts $stream "# clk_arrivals.$corner.txt    clk arrival at the registers of both levels"
+puts $stream "# Written by scripts/flat_sta.tcl, $mode/$corner"
+puts $stream "# top  $top_netlist $top_spef"
+puts $stream "# lane $lane_netlist $lane_spef"
+puts $stream "# ps after the clk port's edge, without derates, source latency or port driver"
+puts $stream "corner $corner"
+puts $stream "registers $registers"
+foreach edge {rise fall} {
+  foreach word {earliest latest} {
+    lassign [dict get $extremes $edge $word] time name
+    puts $stream [format "%s %-8s %9.3f %s" $edge $word $time $name]
+    note model_arrivals [format "%s/%s clk %s %-8s %7.1f ps at %s" $mode $corner $edge $word $time $name]
+  }
+}
+close $stream
+file rename -force $arrivals.part $arrivals
+report_clock_latency -clock clk -digits 3 > [file join $reports clk_latency.$corner.txt]
 
 finish $title

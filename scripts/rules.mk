@@ -7,9 +7,12 @@
 #   checks-ci   floorplan and scan targets of the placed levels, SLVT share,
 #               channel widths, bump feed points and the four-state reset run
 #   checks      the same on the final layouts, then scan flush of both
-#               levels, IR shares and flat timing; the root Makefile runs the
-#               sign-off of both levels first
+#               levels, IR shares, flat timing and the engine timing model's
+#               clock-tree paths; the root Makefile runs the sign-off of both
+#               levels first
 #   check-demos each check on its failing input; passes when all of them fail
+#   shift-power scan shift power of both levels, a figure and not a check,
+#               so it stays out of checks
 # The checks read the databases as they are, so the flow and sign-off targets
 # run first; a missing database fails the check.
 
@@ -32,14 +35,15 @@ check_log      = 2>&1 | tee $(CHECKS_WORK)/$(1).log
 
 .PHONY: checks checks-ci check-floorplan check-floorplan-lane check-floorplan-top \
         slvt-share channel-widths check-bumps ir-shares four-state scan-flush scan-flush-lane \
-        scan-flush-top flat-sta flat-sta-netlists flat-sta-placed check-demos
+        scan-flush-top flat-sta flat-sta-netlists flat-sta-placed engine-model check-demos
 
 checks-ci: check-floorplan slvt-share channel-widths check-bumps four-state
 
 # The layout checks of checks-ci again, on the final layouts
 checks: CHECK_LANE_ODB = $(CHECK_LANE_FINAL)
 checks: CHECK_TOP_ODB  = $(CHECK_TOP_FINAL)
-checks: check-floorplan slvt-share channel-widths check-bumps four-state scan-flush ir-shares flat-sta
+checks: check-floorplan slvt-share channel-widths check-bumps four-state scan-flush ir-shares flat-sta \
+        engine-model
 
 $(CHECKS_WORK):
 	mkdir -p $@
@@ -62,7 +66,7 @@ check-floorplan-top: | $(CHECKS_WORK)
 # SLVT share of each level and of the engine (eight lanes)
 # ----------------------------------------------------------------------------
 slvt-share: | $(CHECKS_WORK)
-	set -o pipefail; CHECK_DESIGNS="$(CHECK_TOP_ODB) $(CHECK_LANE_ODB)*8" \
+	set -o pipefail; CHECK_DESIGNS="$(CHECK_TOP_ODB:$(ROOT)/%=%) $(CHECK_LANE_ODB:$(ROOT)/%=%)*8" \
 	  $(openroad_check) $(ROOT)/scripts/slvt_share.tcl $(call check_log,slvt_share)
 
 # ----------------------------------------------------------------------------
@@ -108,12 +112,14 @@ scan-flush-top: scan-flush-lane | $(CHECKS_WORK)
 # ----------------------------------------------------------------------------
 # Flat timing across both levels, one session per mode and corner
 # ----------------------------------------------------------------------------
+# The typical corner is timed too, because the engine's Liberty is written
+# at all three corners and its clock-tree paths come from these sessions.
 # $(call flat_sta,TOP_NETLIST,LANE_NETLIST,TOP_OUT,LANE_OUT,VARIABLES,LOG)
 define flat_sta
 	status=0; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    kit_corner=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	  for corner in slow typical fast; do \
+	    case $$corner in slow) kit_corner=SS;; typical) kit_corner=TT;; fast) kit_corner=FF;; esac; \
 	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_TOP_NETLIST=$(1) FLAT_LANE_NETLIST=$(2) \
 	    FLAT_TOP_SPEF=$(3)/parasitics/$$kit_corner.spef FLAT_LANE_SPEF=$(4)/parasitics/$$kit_corner.spef \
@@ -143,6 +149,43 @@ flat-sta-netlists: | $(CHECKS_WORK)
 
 flat-sta-placed: flat-sta-netlists
 	$(call flat_sta,$(FLAT_PLACED)/wge.v,$(FLAT_PLACED)/wge_lane.v,none,none,FLAT_PARASITICS=none,flat_sta_placed)
+
+# ----------------------------------------------------------------------------
+# Clock-tree paths of the engine's timing model
+# ----------------------------------------------------------------------------
+# The engine's Liberty of each corner, written as make handoff writes it
+# (the Makefile's handoff_abstract and handoff_clock_tree), so that the
+# check needs no hand-off. Its clk tree paths must match the flat arrivals
+# that make flat-sta wrote.
+ENGINE_MODEL := $(CHECKS_WORK)/engine_model
+
+engine-model: flat-sta | $(CHECKS_WORK)
+	rm -rf $(ENGINE_MODEL) && mkdir -p $(ENGINE_MODEL)/abstract
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_abstract,$(corner),$(ENGINE_MODEL)) \
+	  && $(call handoff_clock_tree,$(corner),$(ENGINE_MODEL),$(ENGINE_MODEL)/wge_$(corner).lib) &&) true
+	set -o pipefail; $(call handoff_check_clock_tree,$(ENGINE_MODEL)) $(call check_log,engine_model)
+
+# ----------------------------------------------------------------------------
+# Scan shift power of both levels, at sign-off's power corner
+# ----------------------------------------------------------------------------
+# The top adds eight times the lane's figure, so the lane runs first.
+SHIFT_LANE_SPEF ?= $(BUILD)/wge_lane/final.spef
+SHIFT_TOP_SPEF  ?= $(BUILD)/wge/final.spef
+SHIFT_LANE_LIB  ?= $(BUILD)/wge_lane/abstract/wge_lane_typical.lib
+SHIFT_POWER     := $(CHECKS_WORK)/shift_power
+shift_power_env  = FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(CHECKS_WORK)/liberty
+
+.PHONY: shift-power
+shift-power: | $(CHECKS_WORK)
+	status=0; \
+	SHIFT_LEVEL=wge_lane SHIFT_ODB=$(CHECK_LANE_FINAL) SHIFT_SPEF=$(SHIFT_LANE_SPEF) $(shift_power_env) \
+	  $(openroad_check) $(ROOT)/scripts/shift_power.tcl > $(SHIFT_POWER)_lane.log 2>&1 || status=1; \
+	SHIFT_LEVEL=wge SHIFT_ODB=$(CHECK_TOP_FINAL) SHIFT_SPEF=$(SHIFT_TOP_SPEF) SHIFT_LANE_LIB=$(SHIFT_LANE_LIB) \
+	  SHIFT_LANE_RESULT=$(SHIFT_POWER)_lane.log $(shift_power_env) \
+	  $(openroad_check) $(ROOT)/scripts/shift_power.tcl > $(SHIFT_POWER)_top.log 2>&1 || status=1; \
+	grep -h '^PASS\|^FAIL\|^NOTE\|^POWER\|passed,' $(SHIFT_POWER)_lane.log $(SHIFT_POWER)_top.log \
+	  | tee $(SHIFT_POWER).txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Failing inputs

@@ -18,8 +18,9 @@ proc kit_corner_name {title corner} {
   cannot_run $title "unknown corner $corner (slow, typical or fast)"
 }
 
-# The kit's RVT, LVT and SLVT views of a corner and its register files
-proc read_kit_liberty {title corner} {
+# The kit's RVT, LVT and SLVT views of a corner and, unless left out, its
+# register files
+proc read_kit_liberty {title corner {register_files 1}} {
   set kit_corner [kit_corner_name $title $corner]
   set nldm   [required_env $title FLOW_HOME]/platforms/asap7/lib/NLDM
   set copies [required_env $title KIT_LIBERTY_DIR]
@@ -36,8 +37,10 @@ proc read_kit_liberty {title corner} {
       read_liberty $library
     }
   }
-  read_liberty $nldm/fakeregfile_128x64.lib
-  read_liberty $nldm/fakeregfile_64x64.lib
+  if {$register_files} {
+    read_liberty $nldm/fakeregfile_128x64.lib
+    read_liberty $nldm/fakeregfile_64x64.lib
+  }
 }
 
 # A copy of a sequential view without the clock gates' falling-arc condition
