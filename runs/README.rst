@@ -286,3 +286,15 @@ less the 172.638 x 126.360 um notch.
   by stage, both levels' sign-off and release verdict lines, the project
   checks, flat timing, IR shares and the scan flush.
 * ``formal_lane.txt``: the output of ``make formal-lane``.
+* ``release_1_1.rst``: release 1.0's baseline, the repeatability of the
+  routed top, the causes of release 1.0's clock spread and hold volume with
+  their fixes and gains, and ``make signoff`` of release 1.1 (lane-route-9
+  and top-route-10).
+* ``wge_route10/`` and ``wge_lane_route9/``: flow summaries of release
+  1.1's levels by stage, worst paths and clock-tree excerpts, the
+  sign-off and release verdict lines, the project checks and flat timing.
+* ``formal_bad.txt``: the output of ``make formal-bad``.
+* ``shift_power.txt``: the output of ``make shift-power`` on release 1.0's
+  layouts.
+* ``engine_model_check_1_0.txt``: the engine timing model check on release
+  1.0's Liberty, which it fails.

@@ -62,12 +62,12 @@ mode is named.
        global route, 3 from the ECO
      - pending
      - ``runs/wge_seventh_route.rst``, section 3 (table row "logic cells
-       placed / hold buffers" and the paragraph after it)
+       placed / hold buffers" and the paragraph after it); 2,909 cells
+       named ``hold*`` in the final database (section 1.4)
    * - clock buffers and inverters
-     - not recorded (the cell report counts 9,106 buffers and inverters
-       of every use)
+     - 1,384 (on clock nets, section 1.4), of 9,106 buffers and inverters
      - pending
-     - ``runs/wge_route9/final_cells.txt``, line 6
+     - ``runs/wge_route9/final_cells.txt``, line 6; section 1.4
    * - clock gates
      - 137
      - pending
@@ -158,15 +158,16 @@ The lane's figures are listed below.
      - pending
      - ``runs/wge_lane_route6/final_cells.txt``, lines 10 to 12
    * - hold buffers
-     - 1,722 (7.4% of logic cells)
+     - 2,640 cells named ``hold*`` in the final database (11.4% of logic
+       cells); the records give 1,722 (7.4%), the sum of the resizer's
+       log lines, which undercount (section 1.4)
      - pending
-     - ``runs/release_1_0.rst``, section 2, line 82 (lane-route-7);
-       ``runs/wge_sixth_route.rst``, section 3 (lane-route-6)
+     - section 1.4; ``runs/release_1_0.rst``, section 2, line 82
+       (lane-route-7); ``runs/wge_sixth_route.rst``, section 3
    * - clock buffers and inverters
-     - not recorded (the cell report counts 6,368 buffers and inverters
-       of every use)
+     - 453 (on clock nets, section 1.4), of 6,368 buffers and inverters
      - pending
-     - ``runs/wge_lane_route6/final_cells.txt``, line 6
+     - ``runs/wge_lane_route6/final_cells.txt``, line 6; section 1.4
    * - clock gates
      - 73
      - pending
@@ -297,23 +298,38 @@ clk figures and slack are listed below.
      - pending
      - ``runs/wge_route9/flat_sta.txt``, lines 23 and 32
 
-1.4 Figures not recorded
-------------------------
+1.4 Figures counted on the 1.0 databases
+----------------------------------------
 
-The figures below are in no committed record of release 1.0 and were not
-computed for this table.
+The records give no count of clock buffers, and their hold-buffer counts
+come from the resizer's log. Release 1.1's cell report
+(``flow/common/cell_report.tcl``) counts both from the database: buffers
+and inverters that drive a clock net, and cells that the resizer named
+``hold*``. It was run on release 1.0's two final databases, which were not
+rebuilt for it.
 
-* The count of all cells with taps, fill and macros, at either level, as
-  one figure. The reports give each class on its own line.
-* The clock buffers and inverters at either level. The cell reports count
-  buffers and inverters of every use together.
-* The top's hold TNS at FF. The flow's figure comes from its session with
-  both corners and disagrees with sign-off's worst slack.
+=================================  ==========  ==========
+count in ``6_final.odb``           top         lane
+=================================  ==========  ==========
+logic cells                        24,708      23,132
+buffers and inverters              9,106       6,368
+on clock nets                      1,384       453
+named ``hold*``                    2,909       2,640
+=================================  ==========  ==========
 
-The following figures are recorded by the flow's final report or the
-runs table, but not by sign-off's verdict lines: TNS at both levels, the
-lane's register insertion at SS, and the register spread at FF at both
-levels.
+At the top the count equals the log's (2,416 + 490 + 3). At the lane it
+does not: the log lines of lane-route-8 sum to 1,724 (1,678 after the
+tree, 44 after global routing, 2 in the ECO), and the database holds 2,640.
+The lane's figure of 1,722 hold buffers (7.4%) in the 1.0 records is
+therefore too low, and 1.1 compares database counts at both levels.
+
+Not recorded and not computed: the count of all cells with taps, fill and
+macros as one figure (each class is on its own line of the cell report),
+and the top's hold TNS at FF (the flow's figure comes from its session with
+both corners and disagrees with sign-off's worst slack). TNS at both
+levels, the lane's register insertion at SS and the spread at FF come from
+the flow's final report or the runs table, not from sign-off's verdict
+lines.
 
 2. Repeatability
 ================
@@ -343,7 +359,244 @@ flat hold WNS, FF                          +4.8 ps                 +3.9 ps
 top logic cells                            24,708                  24,709
 =========================================  ======================  ======================
 
-**Cause: placeholder.** The cause of the difference has not been traced
-yet, and this paragraph will be replaced by its diagnosis. What is known is
-stated above: the first of the top's summaries that differs is that of
-detailed routing.
+2.1 Detailed routing repeated on this machine
+---------------------------------------------
+
+Detailed routing of top-route-9 was run again on the build machine, from
+its own ``5_1_grt.odb`` and with the same scripts and 8 threads, while
+three other 8-thread runs loaded the machine (load average about 20). It
+took 93 min against 64 min, and its ``5_2_route.odb`` is byte-identical to
+top-route-9's (SHA-1 ``bd2ce6da1c60c30ce7e9...``, as the flow's stage log
+prints it). Every progress line of the router, with its violation count,
+was also the same, through all nine iterations. Thread count, load and
+timing therefore do not change the result here, and the flow sets no time
+or iteration limit that depends on them.
+
+The lane of release 1.1 repeated too: the clean build of section 3 and a
+separate trial build of the same lane scripts give the same SHA-1 after
+the tree (``db3d196b08d0c3309027``) and after global routing
+(``83f7ffbd9c21a9ec2bb3``).
+
+2.2 What differs on another machine
+-----------------------------------
+
+The rebuild on the other machine agreed with top-route-9 up to global
+routing and differed from detailed routing on, although the same scripts,
+tools and thread count ran on both. That other machine was not available
+to this run, so the cause could not be narrowed further. The likeliest
+source is floating-point results that differ between processor models (the
+router's costs and the timing engine use floating point, and the system's
+maths library picks its routines by processor features); a tie that
+breaks differently then sends the router elsewhere. This is stated as a
+hypothesis, not a finding.
+
+The flow's stage logs print the SHA-1 of each stage's database
+(``logs/asap7/<level>/base/*.make.log``). Release 1.1's values are kept in
+section 3 so that a rebuild elsewhere can name the first stage that
+differs.
+
+2.3 Figures that a rebuild reproduces
+-------------------------------------
+
+On the build machine a rebuild reproduces every figure. On another
+machine of the same kind, the lane reproduced exactly, and so did the
+top's figures up to global routing. The top's routed figures moved by up
+to 5.7 ps of setup slack (+22.1 to +16.4 ps) and 0.9 ps of hold slack at FF
+(+4.8 to +3.9 ps), and flat timing by 3.3 ps of setup and 0.9 ps of hold.
+Release 1.1 sets its hold margin in the ECO against that spread: 10 ps in
+place of 8 ps (specification, 4.8), so that flat hold at FF keeps the
+5 ps aim with about 1 ps to spare. Setup is above 5 ps at every level with
+more than 5.7 ps to spare.
+
+3. Release 1.1 run
+==================
+
+RELEASE_RUN_PLACEHOLDER
+
+3.1 Trial build
+---------------
+
+Before the release run, the 1.1 top scripts ran once on top-route-9's
+placement and lane-route-8's views (the trial build), and the lane's on
+lane-route-8's placement. The trial lane is lane-route-9: the release run
+rebuilt it with the same SHA-1 at every stage from the tree on. The trial
+top is not top-route-10, whose lane views and therefore placement differ.
+Its figures are listed below.
+
+=========================================  ==============  ==============
+figure (flow's reports unless marked)      top-route-9     trial top
+=========================================  ==============  ==============
+hold buffers inserted after the tree       2,416           1,118
+hold buffers inserted after global route   490             129
+hold buffers inserted by the ECO           3               42
+cells named ``hold*`` in the final layout  2,909           1,443
+logic cells                                24,708          23,248
+clk sinks before the ECO balance, SS       416.7 to 514.2  451.1 to 507.3
+clk sinks after it, SS                     (no balance)    474.5 to 487.8
+clk register spread, SS / FF               97.5 / 54.2     40.6 / 37.6
+setup WNS, SS (sign-off)                   +22.1           +19.6
+hold WNS, FF (sign-off)                    +4.8            +5.4
+=========================================  ==============  ==============
+
+The sink ranges are less the compressors' intended offsets, with the
+lanes at their pins' arrival plus their insertion. The ECO balance moved
+373 cells (247 buffers to SLVT, 122 to RVT, 4 gates from RVT to LVT). The
+trial's sign-off figures come from ``signoff run --only
+slack,clocks,electrical``, which passed; the trial was not signed off as a
+whole.
+
+4. Causes and fixes
+===================
+
+Each cause of release 1.0's clock spread and hold volume was measured on
+top-route-9 and lane-route-8 before it was fixed. The estimate errors were
+read on the routed netlist of each level, once with the flow's placement
+estimate and once with the extracted SPEF, so that only the parasitics
+differ. The gains below come from the trial build of section 5 (the 1.1
+top scripts on top-route-9's placement) and from the release 1.1 run.
+
+4.1 Register on a trunk net
+---------------------------
+
+The tree builder left ``u_act_compressor.out_word[50]`` on
+``clknet_3_0_0_clk_regs``, a net that also feeds eight branches. The
+balance step delays branches only, so this register stayed 37 ps before
+the rest (416.7 ps against 452.7 ps for the next one at SS). The balance
+step now also delays a register that sits on a net with branches, by
+buffers ahead of its own clock pin (``flow/wge/cts_balance.tcl``). On the
+trial build the tree stage reported its registers at 437.9 to 464.4 ps
+less offsets, against 384.8 to 464.4 ps in top-route-9.
+
+4.2 Scan hops
+-------------
+
+A scan hop runs from one register's ``QN`` to the next one's ``SI``. The
+placement estimate's hold error on such hops, estimate minus extraction
+at FF, was measured on every endpoint of top-route-9 and lane-route-8.
+The table gives it in ps.
+
+==============================================  ==========  ======  ======  ======  ======
+endpoints                                       count       median  95th    99th    worst
+==============================================  ==========  ======  ======  ======  ======
+top, hops behind one clock gate or leaf         6,057       -0.3    +0.9    +2.0    +5.5
+top, hops between clock gates                   475         0.0     +3.4    +9.6    +43.6
+top, functional endpoints near the margin       300         -3.1    +2.4    n/a     +15.0
+lane, hops behind one clock gate                2,449       +0.1    +1.1    +1.8    +4.8
+==============================================  ==========  ======  ======  ======  ======
+
+The 15 ps margin (14 ps at the lane) was set for an estimate that is about
+7 ps optimistic, which these hops are not. Scan inputs are now held out of
+the tree stage's repair and repaired on their own at 10 ps
+(``flow/common/scan_hold.tcl``; specification, 4.8), they are left out of
+the global-route repair, and the ECO repairs every endpoint on extracted
+parasitics. On top-route-9's balanced tree 1,217 same-gate hops sat under
+15 ps before repair, and 72 under 10 ps.
+
+On the trial build the tree stage inserted 1,118 hold buffers (911 and 207
+in its two passes) where top-route-9's inserted 2,416, and global routing
+129 where top-route-9's inserted 490.
+
+4.3 Estimate error by subtree
+-----------------------------
+
+From the tree stage to the routed layout, the mean arrival of each of the
+top's subtrees moved by a different amount at SS: -0.3, -7.6, -9.7 and
+-17.4 ps for the four quadrants, and -16.8 and -32.6 ps for the two halves
+of the ungated tree, the same within 2 ps on top-route-8. Global-route
+parasitics read every subtree 21 to 72 ps slow and rank them no better, so
+a second balance after global routing is not supported by the data, and a
+fixed correction per subtree holds only while the tree keeps its shape.
+
+The routed tree is therefore balanced again in the ECO, on its extracted
+parasitics (``flow/wge/eco_clock.tcl``). From the root down, each branch
+whose sinks' middle lies off the middle of all takes its buffer or gate
+one threshold voltage faster or slower, where that brings it closer; three
+passes run. The cells keep their footprint and pins, so no wire changes
+and the extraction stays valid. Run on top-route-9's routed database as a
+trial, it moved 425 cells (276 to SLVT, 149 to RVT, 8 gates from RVT to
+LVT) in 396 s and took the sinks from 416.7 to 514.2 ps to 440.5 to
+498.7 ps at SS, less offsets. Without ``out_word[50]``, which 4.1 now
+removes, the sinks spread over 14.8 ps (483.9 to 498.7 ps).
+
+4.4 Lanes as sinks
+------------------
+
+Each lane is clocked by its own chain from the port. The chains are
+padded at the tree stage on the placement estimate, and the lane pins
+then arrived up to 20 ps away from that estimate once routed (lanes 4, 6
+and 7 earlier). The ECO balance of 4.3 takes each lane pin as a sink at
+its extracted arrival plus the lane's own mean insertion delay, which the
+lane's views carry from the routed lane's extraction (199.6 ps at SS), so
+the chains' buffers move with the top's branches. Flat timing of
+top-route-9 read the lanes' mean insertion as 203.2 ps, 3.6 ps more than
+the view's figure, because the lane pin's slew in the top differs from the
+view's; that difference is not corrected.
+
+4.5 Operand-port hold
+---------------------
+
+The operand ports take their data with a minimum input delay of 0 at the
+register that sits at the mean clock arrival, and that reference path gets
+no clock reconvergence credit. The full on-chip-variation split of two
+clock paths of about 290 ps (FF) therefore counts against a data path of
+only the input buffer. Before repair these endpoints missed hold by up to
+22.4 ps at FF and 29.6 ps at SS; after the ECO of top-route-9 the worst
+reads +9.3 ps at FF. The cause is the interface's budget, which stays, and
+the capture registers at the port are not the cause. These misses already include the
+-30 ps offset of the compressors' operand registers; at the common arrival
+they were about 41 ps (top-route-6). A larger offset would add to the
+spread and to the hold repair inside the compressors, so the port keeps
+its hold buffers (543 in top-route-8, about 1.5 a port).
+
+4.6 Conversion clock
+--------------------
+
+``cnv_clk`` reaches the sensor's ``EN`` and ``SEL`` registers 235 ps (FF) to
+447 ps (SS) after ``clk`` reaches the registers that feed them. The gap is
+in the clock path itself: the divider register, an inverter, the clock
+gate and its buffers. In top-route-9 hold on these paths was met with 43
+buffers, and after the ECO their hold slack is +67.7 and +64.7 ps at FF and
++174.5 and +169.4 ps at SS, with 680 ps or more of setup. The gap may
+therefore stay; closing it would need a change of logic, not of the tree.
+
+4.7 Insertion delay
+-------------------
+
+The top's tree runs 14 to 18 cells from the ``clk`` port to a register
+(median 16), each stage 22 to 32 ps, almost all cell delay. Top-route-9's
+mean insertion of 481.7 ps at SS splits as follows.
+
+====================================  ========
+section of the path                   ps
+====================================  ========
+port and entry buffer                 34.2
+root delay buffer                     26.7
+two wire buffers on the root net      48.4
+H-tree trunk                          136.9
+leaf buffers                          31.8
+tree builder's delay buffers          56.9
+balance buffers                       58.6
+clock gate                            24.5
+buffers behind the gate               62.8
+====================================  ========
+
+The floor is set by the lanes, not by the top's tree. The two lanes
+farthest from the port (4 and 7) are reached at 274 ps through their
+chains, and their registers 203 ps later, at about 477 ps; the top is
+balanced to them, and the six nearer lanes carry 32 pad buffers only to
+wait for them. Shortening the top's own tree would leave its registers
+early against the lanes. A faster chain to the far lanes (larger buffers,
+fewer stages, upper metal) would lower the floor; it was not tried in
+1.1.
+
+4.8 The lane
+------------
+
+The lane's 2,640 hold buffers of lane-route-8 split into register-file
+inputs (56%), scan hops (22%) and input ports (20%). The register files'
+model needs 50 ps of hold and their clock arrives about 25 ps late, and
+the input ports have a minimum input delay of 0, so those buffers repair
+real misses. Of the scan-hop buffers, 90% served hops that met hold but
+sat under the 14 ps margin (448 between 10 and 14 ps). The lane takes the
+same scan margin of 10 ps as the top (``flow/wge_lane/cts.mk``), and
+nothing else changed in its flow.

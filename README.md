@@ -101,7 +101,7 @@ Each target of the requirements is listed with its measured value, from `make si
 | Lane size | about 24,000 cells, 6 regfiles | 20,158 synthesised, 23,132 after repair, tree, hold buffers and ECO | lane-route-8 |
 | Top size | about 14,000 cells, no SRAM | 18,733 synthesised, 24,708 after tree, hold, routing and ECO repair (2,909 hold buffers) | top-route-9 |
 | Engine size | about 206,000 cells, 48 SRAMs | 209,764 logic cells, 48 register files | `scripts/slvt_share.tcl` on the final layouts |
-| Lane utilisation | 52% | 49.8%, below the 52% that set the outline (specification, 6.1), because the final layout holds 3,102.2 um2 of logic cells and 34.9 um2 of taps where the outline allowed 3,259 um2 (synthesised area with scan flops, plus 15% growth) and 57.2 um2, and the core rounded to its grids (9,487.5 against 9,439 um2) gives 51.7% even at that allowance. No run record states the cause, so it is worked out here from the committed cell reports (`runs/signoff.csv`, `runs/wge_lane_route6/final_cells.txt` of the same database) | lane-route-8 |
+| Lane utilisation | 52% | 49.8% (the outline was set at 52%; see the note below the table) | lane-route-8 |
 | Outline | L of 517.914 x 252.720 um (at most 130,900 um2), lane 90.72 x 106.92 um (at most 9,700 um2) | 130,887 um2 and 9,699.8 um2 (goals met) | lane-route-8; top-route-9 |
 | Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on the final layout of top-route-9 |
 | SLVT share | at most 35% | 12.2% of the engine's final cells (top 11.4%, lane 12.3%) | `scripts/slvt_share.tcl` on the final layouts |
@@ -111,6 +111,15 @@ Each target of the requirements is listed with its measured value, from `make si
 | Sensor rail | reaches only the sensor and its two pads | grid and LVS checks pass | top-route-9 |
 | Power | not specified | 420.4 mW for the engine in `test=workload` (each lane counted with the 51.79 mW of its own run) | top-route-9 |
 | Clock uncertainty, derates, port budgets | 32/10 ps, 5% (10% typical-only), 430/480/530 ps, 4.5 ns | met at both levels; clk port skew 28.2 ps (limit 53.3 ps) | lane-route-8; top-route-9 |
+
+The lane's outline was sized for 52% utilisation (specification, 6.1) from
+3,259 um2 of logic cells (the synthesised area with scan registers, plus 15%
+for repair and the tree) and 57.2 um2 of taps. Rounding the core to its
+grids (9,487.5 um2 against 9,439 um2) already gives 51.7% at that
+allowance, and the final layout of lane-route-8 holds 3,102.2 um2 of logic
+cells and 34.9 um2 of taps, hence 49.8%. No run record states the cause;
+it is worked out here from the committed cell reports (`runs/signoff.csv`,
+and `runs/wge_lane_route6/final_cells.txt` of the same database).
 
 ## Build and test
 
