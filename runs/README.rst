@@ -229,6 +229,26 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 beyond the stock classes, on the windows sampled (271 of 1,352; 623,927 stock markers in 18 rules not judged)
      - 109,073
      - M9 as one pattern of eight straps a column; SIGNOFF PASS (recorded), release run PASS; every project check passes; drop 1.103/1.178%; 2,909 hold buffers (11.8%); see wge_seventh_route.rst
+   * - lane-route-9
+     - wge_lane
+     - GDS, ECO, sign-off (``make signoff`` from a clean clone at 1cf8edf)
+     - +10.7
+     - 0
+     - +6.6
+     - 0
+     - 0 beyond the stock classes
+     - 9,487.5
+     - scan inputs repaired at their own 10 ps margin; SIGNOFF PASS (recorded), release run PASS; 2,092 hold buffers (from 2,640); see release_1_1.rst
+   * - top-route-10
+     - wge
+     - GDS, ECO, sign-off (``make signoff`` from a clean clone at 1cf8edf)
+     - +14.1
+     - 0
+     - +8.0
+     - 0
+     - 0 beyond the stock classes
+     - 109,073
+     - scan margin, trunk register, ECO balance by threshold voltage; clk spread 39.4 ps; 1,578 hold buffers; SIGNOFF FAIL on one pin's clock slew at TT (65.1 ps), every project check passes; see release_1_1.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um

@@ -4,35 +4,35 @@ wge,bench_drain_cycles,1024
 wge,bench_products_per_cycle,4
 wge,bench_ready_after_reset_cycles,138
 wge,bench_sustained_cycles_per_token,96.86
-wge,cell_area_um2,4381.63
+wge,cell_area_um2,4273.89
 wge,core_area_um2,130887
 wge,die_area_um2,130887
 wge,excepted_endpoints,339
 wge,exceptions,19
-wge,hold_slack_ns,0.004827
+wge,hold_slack_ns,0.007959
 wge,max_delays_ns,1.0666
 wge,multicycles,30
 wge,period_ns,1.0666
-wge,power_mw,420.413
-wge,setup_slack_ns,0.022096
+wge,power_mw,420.482
+wge,setup_slack_ns,0.014079
 wge,synth_cells,18733
 wge,timed_endpoints,29412
 wge,token_cycles_at_4_products,80.86
-wge,wire_length_um,343923
+wge,wire_length_um,342171
 wge_lane,bench_cycles_per_token,74.69
 wge_lane,bench_drain_cycles,1024
 wge_lane,bench_products_per_cycle,4
 wge_lane,bench_sustained_cycles_per_token,90.69
-wge_lane,cell_area_um2,3102.22
+wge_lane,cell_area_um2,3062.27
 wge_lane,core_area_um2,9487.5
 wge_lane,die_area_um2,9699.78
 wge_lane,excepted_endpoints,16
 wge_lane,exceptions,8
-wge_lane,hold_slack_ns,0.005748
+wge_lane,hold_slack_ns,0.006618
 wge_lane,max_delays_ns,1.0666
 wge_lane,period_ns,1.0666
-wge_lane,power_mw,51.7866
-wge_lane,setup_slack_ns,0.009278
+wge_lane,power_mw,51.7533
+wge_lane,setup_slack_ns,0.010701
 wge_lane,synth_cells,20158
 wge_lane,timed_endpoints,13334
-wge_lane,wire_length_um,128245
+wge_lane,wire_length_um,127758

@@ -7,83 +7,152 @@ around a shared top (`wge`) that holds the compressors, the drain collector,
 the register block and the control of the thermal and supply sensor macro
 (`wge_sensor`). It is built in ASAP7 for a 937.5 MHz core clock.
 
-<img src="doc/images/wge_routed.png" alt="Routed engine, top-route-9" width="480">
+<img src="doc/images/wge_routed.png" alt="Routed engine, top-route-10" width="480">
 
 ## Sign-off
 
-The engine is signed off at commit e6f0e0f. On 2026-12-25, `make signoff`
-rebuilt both levels from a fresh clone with an empty `build/` (lane-route-8
-and top-route-9), ran `signoff run` on each and then every project check,
-and ended with status 0. No committed file was edited during the run; the
-run itself rewrote the routed picture and, with `--record`, `runs/signoff.csv`.
-
-    SIGNOFF PASS wge_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS wge: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
-Both levels meet their die-area goals, and every project script passes,
-`scripts/ir_shares.py` included (8 of 8). `lock` is not applicable in a
-clone outside the project folder. The release runs (`signoff run
---release`, commit f4cc8c7, records only since e6f0e0f) compare it and the
-recorded figures:
+Release 1.0 is the signed-off build: commit e6f0e0f, lane-route-8 and
+top-route-9. On 2026-12-25, `make signoff` rebuilt both levels from a fresh
+clone with an empty `build/`, ran `signoff run` on each and then every
+project check, and ended with status 0. Its release runs (`signoff run
+--release`, commit f4cc8c7, records only since e6f0e0f) compared the lock
+and the recorded figures:
 
     SIGNOFF PASS wge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`runs/wge_seventh_route.rst` gives the run's timeline, figures and
-checks. Excerpts are in `runs/wge_route9/` and `runs/wge_lane_route8/`.
-`make handoff-collect` wrote the hand-off views from these builds; the
-integration notes list them (`doc/integration.rst`).
+Release 1.0 is rebuilt by `git checkout e6f0e0f` in a clean clone with an
+empty `build/`, then `make signoff`. On this machine the rebuild repeats
+it exactly; on another machine of the same kind the lane and the top up to
+global routing repeated, and the routed top moved by up to 5.7 ps of
+setup slack (`runs/release_1_1.rst`, section 2). `runs/wge_seventh_route.rst`
+records that run; excerpts are in `runs/wge_route9/` and
+`runs/wge_lane_route8/`.
 
-Release 1.0 is commit e6f0e0f, the commit at which `make signoff` passes
-at both levels with every project check. It is rebuilt by `git checkout
-e6f0e0f` in a clean clone with an empty `build/`, then `make signoff`. A
-rebuild of 76d4400, which has the RTL, constraints and flow of e6f0e0f,
-repeated the lane exactly, but the top's summaries from detailed routing
-on and its figures differed (setup +16.4 ps at SS against +22.1 ps;
-`runs/release_1_1.rst`, section 2). The build before it, commit 6fdceb7
-(lane-route-7 and top-route-8, `runs/release_1_0.rst`), passed sign-off at
-both levels but missed the top's VSS drop share (1.245% against 1.2%).
-Commit e6f0e0f changes only the top's M9 straps and their bump feed
-points. Lane-route-8 has the same database as lane-route-7.
+Release 1.1 (commit 1cf8edf, lane-route-9 and top-route-10) is **not
+signed off**. `make signoff` from a fresh clone on 2026-12-26 gave SIGNOFF
+PASS for the lane and failed the top on one item, the clock slew at the
+typical corner on one register's clock pin (65.1 ps against 60 ps; every
+other top check passed). The miss stands in `signoff/pending`. The release
+runs (`signoff run --release` with the lock, on the same builds, from the
+checkout that holds these records) give the same verdicts; the top's run
+marks the two slew items open from the pending list and still fails:
 
-The RTL is frozen as of commit f60a6c0. Each later RTL change names its
-reason in its commit message: two lane changes, one from a path report and
-one from a failing reset test.
+    SIGNOFF PASS wge_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL wge (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    SIGNOFF PASS wge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL wge (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The RTL is frozen as of commit f60a6c0, and release 1.1 changes none of
+it. Each later RTL change names its reason in its commit message: two
+lane changes, one from a path report and one from a failing reset test.
+
+## Release 1.1
+
+Release 1.1 takes back the area and power that release 1.0's clock trees
+and their hold repair cost, and hands over an engine timing model whose
+clock-tree paths are right. Its flow changes are these:
+
+* Scan inputs are repaired for hold at their own 10 ps margin at both
+  levels, derived from the estimate's measured error on scan hops
+  (specification, 4.8). The ECO's hold margin is 10 ps, set against the
+  spread between machines.
+* A register that the tree builder leaves on a trunk net is delayed on its
+  own.
+* The routed top tree is balanced again in the ECO on its extracted
+  parasitics, with the lanes as sinks at their own insertion delay, by
+  moving buffers and clock gates to a faster or slower threshold voltage.
+* The engine's Liberty takes its clock-tree paths from the flat register
+  arrivals of `make flat-sta` at each corner, and a project check holds it
+  to them (`scripts/handoff/check_clock_tree.py`; it fails on release
+  1.0's view, `runs/engine_model_check_1_0.txt`).
+
+The figures of both releases are listed below, from `make signoff` of each
+(sign-off figures at SS unless marked; "flow" marks the flow's final report
+on extracted parasitics).
+
+| Figure | Release 1.0 (top-route-9, lane-route-8) | Release 1.1 (top-route-10, lane-route-9) |
+|---|---|---|
+| Top logic cells | 24,708 | 23,305 |
+| Top hold buffers (cells named `hold*`) | 2,909 (11.8%) | 1,578 (6.8%) |
+| Top clock buffers and inverters | 1,384 | 1,339 |
+| Top clk registers, SS (flow) | 416.7 / 481.7 / 514.2 ps, spread 97.5 ps | 470.8 / 499.5 / 510.2 ps, spread 39.4 ps |
+| Top clk spread at FF (flow) | 54.2 ps | 49.2 ps |
+| Top setup WNS at SS | +22.1 ps | +14.1 ps |
+| Top hold WNS at SS and FF | +13.3 and +4.8 ps | +20.7 and +8.0 ps |
+| Top clk port skew | 28.2 ps | 28.7 ps |
+| Top worst clock slew | 33.0 ps | **65.1 ps at TT (limit 60)** |
+| Top static IR drop, VDD and VSS | 1.103% and 1.178% | 1.103% and 1.177% |
+| Lane logic cells | 23,132 | 22,584 |
+| Lane hold buffers (cells named `hold*`) | 2,640 (11.4%) | 2,092 (9.3%) |
+| Lane setup WNS at SS, hold WNS at FF | +9.3 and +5.7 ps | +10.7 and +6.6 ps |
+| Lane clk spread at SS (flow) | 42.2 ps | 41.5 ps |
+| Flat timing: setup at SS, hold at FF | +9.3 and +4.8 ps | +6.3 and +7.2 ps |
+| Flat clk spread across both levels, SS | 111.3 ps | 60.8 ps (top 470.8 to 510.2 ps, lanes 487.0 to 531.6 ps) |
+| Power, `test=workload` | lane 51.79 mW, engine 420.41 mW | lane 51.75 mW, engine 420.48 mW |
+| Cell area, lane and top | 3,102.2 and 4,381.6 um2 | 3,062.3 and 4,273.9 um2 |
+| Wire length, lane and top | 128,245 and 343,923 um | 127,758 and 342,171 um |
+
+Release 1.0's records counted the lane's hold buffers from the resizer's
+log (1,722); the database holds 2,640, and the table compares database
+counts (`runs/release_1_1.rst`, section 1.4).
+
+The aims of this release against its results are listed below.
+
+| Aim | Result | State |
+|---|---|---|
+| Top clk register spread at most 50 ps at SS | 39.4 ps (flow), from 97.5 | met |
+| Flat spread across both levels at most 60 ps | 60.8 ps, from 111.3 | **missed by 0.8 ps**, one attempt |
+| Top hold buffers at most 1,455 | 1,578 (the resizer's log lines sum to 1,303) | **missed by 123**, one attempt |
+| Lane hold buffers no more than before | 2,092 against 2,640 (log sums 1,176 against 1,724) | met |
+| Flat hold at FF at least +5 ps | +7.2 ps (through a lane pin +7.2 ps) | met |
+| Setup at least +5 ps at each level and flat | lane +10.7, top +14.1, flat +6.3 ps | met; flat keeps 1.3 ps over the aim, less than the 3.3 ps that flat setup moved on another machine |
+| Power no higher than release 1.0 | lane 51.75 mW (51.79); engine 420.48 mW (420.41) | **engine missed by 0.07 mW** |
+
+The power miss is the top's own clock tree: its 219 buffers moved to SLVT
+by the ECO balance take 5.3 uW each against 2.2 uW in LVT, and the top's
+own power rose from 6.02 to 6.36 mW while the lanes' fell by 0.27 mW. The
+hold-buffer miss comes from the tree stage (1,243 in the log, 1,034 and
+209 in its two passes) with the operand ports' real misses (interface
+budget, `runs/release_1_1.rst`, section 4.5) still in it.
+`runs/release_1_1.rst` gives each cause, its fix and its measured gain.
 
 ### Closed and open
 
 | Item | State | Figure (run) |
 |---|---|---|
-| Lane `wge_lane` | **SIGNOFF PASS** (`make signoff`; release run PASS, 29 checks with lock and record) | setup +9.3 ps at SS, hold +5.7 ps at FF, both modes; 23,132 cells, 1,722 hold buffers (7.4%) (lane-route-8) |
-| Top `wge` | **SIGNOFF PASS**, 28 checks (`make signoff`); release run PASS, 30 checks with lock and record | setup +22.1 ps at SS; hold +13.3 ps at SS and +4.8 ps at FF (func), +7.5 ps at SS (shift); clk port skew 28.2 ps (limit 53.3); worst clock slew 33.0 ps (limit 60); 24,708 cells (top-route-9) |
-| ECO stages | closed at both levels: setup, hold and slew repair on the routed database, routed to 0 markers | lane-route-8, top-route-9 |
+| Release 1.0 | **SIGNOFF PASS** at both levels (`make signoff` at e6f0e0f; release runs PASS, 29 and 30 checks with lock and record) | lane-route-8, top-route-9 |
+| Lane `wge_lane`, release 1.1 | **SIGNOFF PASS** (`make signoff` at 1cf8edf); release run PASS, 29 checks with lock and record | setup +10.7 ps at SS, hold +6.6 ps at FF; 22,584 cells, 2,092 hold buffers (lane-route-9) |
+| Top `wge`, release 1.1 | **not signed off**: 27 checks pass, `clocks` fails on one pin's slew at TT (65.1 ps, limit 60) on `u_foot7.lane_busy_seen`, 80.7 um from its leaf buffer; listed in `signoff/pending`; release run fails the same item, 29 other checks pass with lock and record | setup +14.1 ps at SS; hold +20.7 ps at SS and +8.0 ps at FF; 23,305 cells, 1,578 hold buffers (top-route-10) |
+| Top clock spread | closed in 1.1: 39.4 ps at SS (aim 50), from 97.5 | top-route-10 |
+| Hold repair volume | top 1,578 hold buffers, **aim of 1,455 missed**; lane 2,092 (from 2,640) | top-route-10, lane-route-9 |
+| Power | **engine aim missed by 0.07 mW** (420.48 against 420.41 mW): SLVT clock buffers from the ECO balance | top-route-10 |
+| Flat timing across levels | checks pass: func setup +6.3 ps at SS, hold +20.7 ps (SS) and +7.2 ps (FF), TNS 0; clk spread across both levels 60.8 ps at SS (aim 60 missed by 0.8 ps): the lanes' registers sit 8.7 ps later on average than the top's | `make flat-sta` on top-route-10 and lane-route-9 |
+| Engine timing model | closed: clk tree paths from the flat arrivals at each corner, checked in `make checks` and `make handoff`; `make handoff-collect` on release 1.0's build writes it with the views, 18 of 18 items at three corners, SDC check 12 of 12, 82 files with a manifest (`runs/wge_route9/handoff/`) | `runs/engine_model_check_1_0.txt` (fails on 1.0's view) |
+| Repeatability | on this machine, detailed routing of top-route-9 repeated byte for byte; on another machine the routed top moved (setup up to 5.7 ps); cause not narrowed further | `runs/release_1_1.rst`, section 2 |
+| Proof invariants | closed: the three invariants never seen failing fail on bad inputs in `make formal-bad` (72 to 431 s) | `runs/formal_bad.txt` |
+| Shift-mode power | measured: lane 18.8 mW, engine 153.1 mW at the typical corner (estimate from set activities) | `make shift-power` on release 1.0's layouts, `runs/shift_power.txt` |
+| ECO stages | closed at both levels: setup, hold and slew repair on the routed database, routed to 0 markers | lane-route-9, top-route-10 |
 | Function | closed at both levels: bench, coverage, mutants; lane reset at its minimum length from random states; top resets at each cycle of a register transfer; sensor capture phase checked in every top run | top 16 bench items, lane 11 (sign-off) |
-| Lane mutant survivors | closed: each of the three is proved equivalent to the design (`make formal-lane`, 4 proofs pass in 34 min) | `runs/formal_lane.txt` |
-| Flat timing across levels | checks pass: func setup +9.3 ps at SS; hold +20.5 ps (SS) and +4.8 ps (FF) in func, +18.2 and +4.8 ps in shift, TNS 0; worst hold through a lane pin +13.5 ps at FF; **aim of +5 ps at FF missed by 0.2 ps** on the top's own path `u_grad_compressor.out_word[8]` into `u_foot5.grd_data[8]`; clk spread across both levels 111.3 ps at SS | `make flat-sta` on top-route-9 and lane-route-8 |
-| Static IR drop | closed: sign-off's ir check passes at both levels; lane 1.688% and 1.629% (share 1.8%); top 1.103% and 1.178% (share 1.2%); stacked 2.791% and 2.807% (at most 3%); sensor rail 0.04% and 0.49% | lane-route-8, top-route-9, `scripts/ir_shares.py` |
-| Hold repair volume | lane 7.4% of cells (aim 10% met); **top 11.8%** (2,909 hold buffers; aim missed). Cause traced: 55% sit on scan hops that share a clock gate, buffered only for the 15 ps margin. A scratch experiment that repairs the scan inputs at 5 ps cut the tree stage's hold buffers from 2,416 to 1,008; it is not in the signed-off flow | top-route-9; `runs/wge_seventh_route.rst`, section 6 |
-| Top clock spread | **aim missed**: clk registers spread 97.5 ps at SS against an aim of 50 ps. Cause traced: one register on a trunk net that the balance step cannot delay (37 ps), and the placement estimate's error, which differs by subtree. The same experiment gave 57.0 ps on its routed layout (the spread includes the compressors' intended 30 ps offset) | top-route-9; `runs/wge_seventh_route.rst`, section 6 |
-| Scan | chains reordered behind the tree by clock-gate group at both levels; flush passes at both levels on the final layouts | `scripts/scan_flush.sh` on lane-route-8 and top-route-9 |
-| Hand-off | collected, 65 files with a manifest: engine GDS (one top cell, 8 lanes), LEF, Liberty at three corners, hand-off SDC per level, mode and corner (all 12 within 0.001 ps of sign-off), lane and sensor views, flat timing reports, lane budgets (interface specification, 9.5). **The engine Liberty's clk tree arcs are the wrong way round** (min 402.8 ps, max 297.4 ps at SS): the model writer takes the latest sink with a lane's internal tree latency but writes only its pin part. The integration notes give the arrivals to use | `make handoff-collect` on lane-route-8 and top-route-9 |
+| Static IR drop | closed: top 1.103% and 1.177% (share 1.2%) in 1.1; lane and stacked figures by `scripts/ir_shares.py` (8 of 8 pass on release 1.1; stacked VSS 2.804%) | top-route-10, lane-route-9 |
 
 Open items:
 
-* Two of the new proof invariants of `hazard_entry` (a group in the
-  matcher's first two stages from another row has age 0 or at most 1)
-  and one of `act_headers` (a held slot has all its words) were not seen
-  failing on a bad input (the last one's bad-input run timed out). `act_headers`
-  takes 1,879 s against its 3,600 s time-out.
+* Release 1.1's top misses the clock slew limit on one pin (above). The
+  tree stage buffers clock sinks by distance (100 um); a buffer chosen by
+  the sink's extracted slew is the next fix, not yet run.
+* The top's clock insertion is set by the two far lanes' chains (about
+  477 ps at SS); a faster chain to them was not tried
+  (`runs/release_1_1.rst`, section 4.7).
 * The sensor capture check infers each capture from the ports (the
   throttle request three edges after the 15th clk edge, and the status
   bits). It cannot look at the capture registers, because sign-off's
   design check keeps the bench from reaching them.
-* `cnv_clk` reaches the sensor's EN and SEL registers about 200 ps after
-  `clk` reaches the registers that feed them.
-  * The ECO checks their hold at SS and adds delay buffers if needed;
-    top-route-9 needed none.
-  * Its repair leaves paths into and out of the divided clocks out,
-    because a session with both corners gives a divided clock the slow
-    latency at FF.
+* `cnv_clk` reaches the sensor's EN and SEL registers 235 to 447 ps after
+  `clk` reaches the registers that feed them; hold there is met with 43
+  buffers and 64 ps or more of slack, so the gap stays
+  (`runs/release_1_1.rst`, section 4.6).
 * The flow times new ECO nets without wire parasitics (EST-0027); the
   sign-off run confirms them.
 * A `signoff run --only ir` of the top with its output outside
@@ -92,7 +161,7 @@ Open items:
 
 ## Targets against results
 
-Each target of the requirements is listed with its measured value, from `make signoff` at e6f0e0f (lane-route-8, top-route-9).
+Each target of the requirements is listed with its measured value on the signed-off build, release 1.0 (`make signoff` at e6f0e0f, lane-route-8 and top-route-9). Release 1.1's figures are in its own table above.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
@@ -136,9 +205,11 @@ Verilog, KLayout and the `signoff` command, which is the project's sign-off.
 | `make signoff` | rebuilds both levels and runs the full `signoff run` on each (`SIGNOFF_JOBS` cores, default 8; `SIGNOFF_ARGS` for `--record` or `--release`), then the project's own checks: 3 h 58 min at e6f0e0f (lane 43 min, its sign-off 5 min, top 2 h 9 min, its sign-off 27 min, checks 33 min) |
 | `make handoff` | after `make signoff`, writes the engine's LEF and Liberty and the hand-off SDC, and collects GDS, netlists, SPEF, flat timing reports and the lane's and sensor's views with a manifest (`make handoff-collect` on the build as it stands) |
 | `make formal-lane` | equivalence proofs of the lane's three surviving mutants (SBY, z3 and abc pdr), outside CI: 34 min |
+| `make formal-bad` | the three proof invariants that no mutant breaks, each shown failing on its bad input (`tests/cases/formal_bad/`), outside CI: 7 min with `-j2` |
+| `make shift-power` | scan shift power of both levels at the typical corner, a figure and not a check |
 | `make check-demos` | shows each of the project's own checks failing on its bad input |
 
-`make ci` runs its steps as four parallel jobs; `.ci/run` in a fresh clone with an empty environment passed on commit 0300ab2 in 695 s. `build/` may be a link to a scratch folder; every result is rebuilt from the
+`make ci` runs its steps as four parallel jobs; `.ci/run` in a fresh clone with an empty environment passed on commit e3c6e8d in 840 s, with other runs on the machine. `build/` may be a link to a scratch folder; every result is rebuilt from the
 committed files.
 
 ## Contents
