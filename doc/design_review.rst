@@ -161,19 +161,30 @@ and its cover.
      - medium
      - Minimum reset of 40 ns with both clocks running; configuration and
        status cross as repeated full copies over a four-phase handshake,
-       which a one-sided reset cannot replay or lose.
+       which a one-sided reset cannot replay or lose. The acknowledge has
+       two levels, taken and acknowledged, so a copy taken before a reset
+       of the ``rp_clk`` domain never completes a later one, and each
+       domain's reset clears the other domain's synchroniser of the
+       handshake at once, also with that clock stopped.
      - top ``test=reset`` (40 ns resets; reset of both domains at 22 points
        of a ``SHAPE`` write's crossing; each domain alone, by stopping the
        other clock, in a batch and at each point of a ``SHAPE`` write: the
        ``clk`` domain in each of 112 ``clk`` cycles from the request on, the
-       ``rp_clk`` domain in each half of 12 ``rp_clk`` cycles). After each
-       one-sided reset the register reads back as the interface
+       ``rp_clk`` domain in each half of 12 ``rp_clk`` cycles; the ``clk``
+       domain alone with a busy engine, at each of 12 ``rp_clk`` edges of a
+       write, with ``rp_clk`` stopped and started 1.9 ns after ``rst_n``
+       rises, and by a pulse of four to eight ``clk`` edges between two
+       ``rp_clk`` edges, then ``STATUS`` read right after the write). After
+       each one-sided reset the register reads back as the interface
        specification states (section 2.3), the engine holds the same shape
        once a copy has arrived, and after a ``clk``-domain reset a batch of
        that shape drains correctly and the shape is applied at most once.
-       A pulse shorter than the minimum is not run. With the other clock
-       stopped, a one-sided reset always finds the crossing's synchronisers
-       settled.
+       Top ``test=reset_cycles``: the ``rp_clk`` domain alone for two
+       ``rp_clk`` edges, with ``clk`` stopped at each of 60 ``clk`` cycles of
+       a copy and started 46 to 127 ns after ``rst_n`` rises, then a write in
+       the first cycle and a batch offered at its acknowledge, checked to its
+       last beat in the reset shape, with ``sensor_late`` cleared. Pulses
+       shorter than a domain's minimum of edges are not run.
    * - DR-14
      - The lane and top drops add, but each level's limit allows 3%: a lane
        at 2.4% and a top at 1.0% pass alone and stack to 3.4%.

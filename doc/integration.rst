@@ -359,11 +359,14 @@ and both must run during reset.
 
 After ``rst_n`` falls, ``rp_ack`` is low from the fourth ``rp_clk`` edge and
 ``opd_ready`` and ``drn_valid`` from the fourth ``clk`` edge, and the rest of
-the ``clk`` domain one edge later. After ``rst_n`` rises, the register port
-answers from the fifth ``rp_clk`` edge, and every lane clears its banks
-before ``opd_ready`` rises. The specification allows 150 ``clk`` cycles for
-this. Every top bench run, sign-off's on top-route-9 included, measured 138.
-A reset that reaches one domain alone leaves the block consistent.
+the ``clk`` domain one edge later. After ``rst_n`` rises, a read held
+through reset, or made in the first ``rp_clk`` cycle after it, is answered
+at the third to fifth ``rp_clk`` edge, and a write once its copy has been
+taken (interface specification, sections 2.3 and 6.1). Every lane clears
+its banks before ``opd_ready`` rises. The specification allows 150 ``clk``
+cycles for this. Every top bench run, sign-off's on top-route-9 included,
+measured 138. A reset that reaches one domain alone leaves the block
+consistent.
 
 8. Scan
 =======
@@ -492,7 +495,5 @@ top-route-9), and both release runs pass. The items below are open.
 * The block's ``clk`` registers spread 97.5 ps at SS (aim 50 ps), and
   111.3 ps across both levels. The port registers stay within 28.2 ps of
   the mean (limit 53.3 ps).
-* The timing model's ``clk`` arcs are the wrong way round (section 6).
-* Shift-mode power was not measured.
 * The sensor's layout is the analog team's and is not in the GDS. Its
   views rest on the figures listed in section 11.

@@ -63,17 +63,20 @@ reset synchronously.
 
 * The minimum low time of ``rst_n`` is 40 ns (four ``rp_clk`` periods), with
   both clocks running. A pulse of this length resets both domains together.
-  In any cycle of a register write it loses the write, and the copies
-  between the domains (section 6.3) start again from the reset of both sides.
+  In any cycle of a register write it loses the write, unless the master
+  still holds the request when the register domain leaves reset
+  (section 10). The copies between the domains (section 6.3) start again
+  from the reset of both sides.
 * ``rp_ack`` is low from the fourth ``rp_clk`` edge after ``rst_n`` falls,
   and ``opd_ready`` and ``drn_valid`` from the fourth ``clk`` edge. The rest
   of the ``clk`` domain, ``thr_req`` included, is reset one edge later. From
   then until its domain leaves reset, no port accepts a transfer. A drain
   beat that was offered and not taken is withdrawn.
 * After ``rst_n`` rises, the register domain leaves reset at the second
-  ``rp_clk`` edge. A request made while it is in reset and held, or made in
-  the first ``rp_clk`` cycle after it, is answered at the third edge at the
-  earliest and the fifth at the latest.
+  ``rp_clk`` edge. A read made while it is in reset and held, or made in the
+  first ``rp_clk`` cycle after it, is answered at the third edge at the
+  earliest and the fifth at the latest, and a write once its copy has been
+  taken (section 6.1).
 * After ``rst_n`` rises, every lane writes zero to all 128 words of its four
   accumulator banks. ``opd_ready`` rises at most 150 ``clk`` cycles after
   ``rst_n`` rises, once every lane has finished (138 ``clk`` rising edges
@@ -309,17 +312,22 @@ The ``rp_clk`` domain holds the registers. It sends a full copy of ``SHAPE``,
 ``CONTROL``, ``THERMAL``, ``SUPPLY`` and a clear flag for ``sensor_late`` to
 the ``clk`` domain over a four-phase request/acknowledge handshake with
 two-flop synchronisers and held data, and starts a new copy as soon as the
-last one completes. Registers change only between copies. The ``clk`` domain
-takes a status snapshot three ``clk`` cycles after it takes a copy and
-returns it with the acknowledge. Because every transfer is a full copy, a
-transfer repeated or cut short by a reset of one side changes nothing:
+last one completes. Registers change only between copies. The acknowledge
+has two levels: the ``clk`` domain raises the first when it takes a copy,
+and the second three ``clk`` cycles later with a status snapshot. A copy
+completes when the ``rp_clk`` domain sees both levels high, and the next
+one starts when it sees both low. Each domain's reset clears the other
+domain's synchroniser at once, also while that domain's clock is stopped.
+Because every transfer is a full copy, a transfer repeated or cut short by a
+reset of one side changes nothing:
 
 * A reset of the ``clk`` domain during a copy discards it. The copy is taken
   again once the domain leaves reset, and a write waiting for its
-  acknowledge is acknowledged then.
+  acknowledge is acknowledged then, with a snapshot taken after that.
 * A reset of the ``rp_clk`` domain during a copy abandons it. The next copy
-  starts only after the ``clk`` side has lowered its acknowledge, and carries
-  the reset values and the clear flag.
+  starts only after the ``clk`` side has lowered both levels of its
+  acknowledge, so a copy taken before the reset never completes a later
+  one. It carries the reset values and the clear flag.
 
 6.4 When a write takes effect
 -----------------------------
@@ -389,6 +397,9 @@ its thresholds:
 
 * thermal: tripped when code >= trip; released when code < release;
 * supply: tripped when code <= trip; released when code > release.
+
+The ``THERMAL`` release code must not be above its trip code, nor the
+``SUPPLY`` release code below its trip code.
 
 The comparison is made in every ``clk`` cycle on the stored code, so a new
 threshold takes effect without a new conversion, and the tripped or released
@@ -666,15 +677,18 @@ so.
    * - ``SHAPE`` change arrives in the cycle in which the first beat of a
        batch is accepted
      - That batch keeps the old shape. The change waits for its drain.
-   * - ``SHAPE`` written to an empty engine
+   * - ``SHAPE`` changed on an empty engine
      - Applied at the second ``clk`` edge after it arrives, with
        ``opd_ready`` low for two cycles. A read after the write shows it
-       applied.
+       applied. A write of the shape already applied changes nothing, and
+       ``opd_ready`` stays high.
    * - Request made while the ``rp_clk`` domain is in reset
      - Not acknowledged. A request still held when the domain leaves reset
        is served then, as a new request.
    * - Write in progress when the ``rp_clk`` domain is reset
-     - Lost. The register keeps its reset value.
+     - Lost, unless the master still holds the request when the domain
+       leaves reset. It is then served as a new request. A lost write
+       leaves the register at its reset value.
    * - Write in progress when the ``clk`` domain alone is reset
      - Acknowledged after the ``clk`` domain leaves reset (section 6.3).
    * - Operand beat offered in the first cycle after a reset

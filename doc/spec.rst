@@ -283,7 +283,7 @@ Every exception in the constraints is listed below with its reason.
        4.2).
    * - Sensor ``CLK`` rising edge to ``clk``: hold multicycle of 1
      - ``CODE`` turns unknown at the next rising edge, one ``clk`` cycle
-       after the capture. The same bench run shows it.
+       after the capture. The divider fixes both edges (section 8.6).
    * - Scan ports in ``func``: maximum delay of one core period, no hold
        check
      - The chains carry nothing in functional mode, so the ports have no
@@ -898,15 +898,33 @@ the register map and ``cfg_error``, and sends the copy of the interface
 specification, section 6.3. The copy's 55 held bits are the shape (6 + 6),
 the lane mask (8), the control (2), the two threshold pairs (16 + 16) and the
 clear flag (1). Its request reaches the ``clk`` domain through a two-flop
-synchroniser (``wge_sync``). The ``clk`` side takes the copy when the
-synchronised request is high and its acknowledge low, waits three cycles so
-that a shape change that the engine can take at once is applied first, takes
-a 24-bit status snapshot (two codes, two valid bits, two trip bits,
-``thr_req``, ``sensor_late``, ``busy`` and ``shape_pending``) and raises the
-acknowledge. The acknowledge returns through a second synchroniser, whose
-reset value is one, so that after a reset of the ``rp_clk`` domain alone no
-copy starts until the ``clk`` side has lowered the acknowledge of the copy
-before. The register block loads the snapshot when it sees the acknowledge.
+synchroniser. The ``clk`` side takes the copy when the synchronised request
+is high and its acknowledge is low, and raises the first acknowledge level
+(``copy_taken``) on that edge. It waits three cycles, so that a shape change
+that the engine can take at once is applied first, takes a 24-bit status
+snapshot (two codes, two valid bits, two trip bits, ``thr_req``,
+``sensor_late``, ``busy`` and ``shape_pending``) and raises the second level
+(``copy_ack``). Both levels fall once the synchronised request has fallen.
+They return through a two-flop synchroniser for each. The register block
+completes a copy, and loads the snapshot, only when it sees both levels
+high, and starts the next copy only when it sees both low. A copy that the
+``clk`` side has taken but not yet acknowledged therefore stays visible, and
+its acknowledge never completes a later copy.
+
+The two synchronisers of the handshake are the only registers behind
+``rst_n`` with an asynchronous clear. The ``clk`` domain's registered reset
+clears the acknowledge synchroniser, and the ``rp_clk`` domain's synchronised
+reset clears the request synchroniser. A level that was synchronised before
+the other domain's reset is thus never used after it, even when the
+synchroniser's own clock stopped in between. A reset of the ``rp_clk``
+domain does not reset the acknowledge synchroniser, so the domain leaves
+reset seeing the ``clk`` side's state. Each clear asserts one or two cycles
+after its own domain has sampled ``rst_n`` low. For a pulse long enough to
+reset that domain (interface specification, section 2.3), ``rst_n`` is
+still low then, so an edge of the other clock that meets the clear also
+samples ``rst_n`` low, and that domain is reset too. Each clear releases
+while the input of the synchroniser that it clears is low. The six
+registers have no scan twin in the kit and stay out of the chains.
 
 A write is applied between copies only, and acknowledged when the copy that
 carries it has been taken, which is why a read right after a write shows

@@ -40,7 +40,8 @@ module wge (
   // Resets
   // ==========================================================================
   // rst_n is synchronised into each domain; every register behind it is
-  // reset synchronously.
+  // reset synchronously, except the two synchronisers of the register copy,
+  // which the other domain's reset clears at once (wge_regs, wge_config).
   logic clk_rst_n_sync;
   logic clk_port_rst;
   logic clk_rst;
@@ -82,6 +83,7 @@ module wge (
   logic [15:0] copy_thermal;
   logic [15:0] copy_supply;
   logic        copy_clear_late;
+  logic        copy_taken;
   logic        copy_ack;
   logic [23:0] status;
   logic [23:0] status_copy;
@@ -89,6 +91,7 @@ module wge (
   wge_regs u_regs (
     .rp_clk          (rp_clk),
     .rst             (rp_rst),
+    .core_rst        (clk_rst),
     .rp_req          (rp_req),
     .rp_we           (rp_we),
     .rp_addr         (rp_addr),
@@ -103,6 +106,7 @@ module wge (
     .copy_thermal    (copy_thermal),
     .copy_supply     (copy_supply),
     .copy_clear_late (copy_clear_late),
+    .copy_taken      (copy_taken),
     .copy_ack        (copy_ack),
     .status_copy     (status_copy)
   );
@@ -121,6 +125,7 @@ module wge (
   wge_config u_config (
     .clk             (clk),
     .rst             (clk_rst),
+    .reg_rst         (rp_rst),
     .copy_req        (copy_req),
     .copy_rows       (copy_rows),
     .copy_cols       (copy_cols),
@@ -129,6 +134,7 @@ module wge (
     .copy_thermal    (copy_thermal),
     .copy_supply     (copy_supply),
     .copy_clear_late (copy_clear_late),
+    .copy_taken      (copy_taken),
     .copy_ack        (copy_ack),
     .status          (status),
     .status_copy     (status_copy),

@@ -4,6 +4,8 @@
 module wge_config (
   input  logic        clk,
   input  logic        rst,
+  // the rp_clk domain's reset, which clears the request synchroniser
+  input  logic        reg_rst,
 
   // register copy from the rp_clk domain, held while copy_req is high
   input  logic        copy_req,
@@ -14,6 +16,7 @@ module wge_config (
   input  logic [15:0] copy_thermal,
   input  logic [15:0] copy_supply,
   input  logic        copy_clear_late,
+  output logic        copy_taken,
   output logic        copy_ack,
 
   // status copy to the rp_clk domain, held while copy_ack is high
@@ -39,44 +42,58 @@ module wge_config (
   // ==========================================================================
   // Four-phase handshake, receiving side
   // ==========================================================================
-  // The acknowledge (with the status snapshot) follows the capture by three
-  // cycles, so that a shape the engine can take at once is applied before
-  // the snapshot and reads back as applied.
+  // The acknowledge has two levels. copy_taken rises on the edge that takes
+  // a copy, and copy_ack three cycles later with the status snapshot, so
+  // that a shape the engine can take at once is applied before the snapshot
+  // and reads back as applied. Both fall once the request has fallen. A copy
+  // that is taken but not yet acknowledged is thus never hidden from the
+  // register side, which starts the next copy only when both are low. This
+  // domain's reset lowers both and also clears the register side's
+  // synchroniser of them at once (wge_regs), so a copy lost to it is never
+  // acknowledged. In the same way the register side's reset clears the
+  // request synchroniser here at once, also with clk stopped, so that a
+  // request synchronised before that reset is never taken for the next one.
+  logic       req_meta;
   logic       req_seen;
   logic       capture;
-  logic       holding;
   logic [1:0] hold_count;
 
-  wge_sync u_req_sync (
-    .clk      (clk),
-    .rst      (rst),
-    .async_in (copy_req),
-    .sync_out (req_seen)
-  );
+  always_ff @(posedge clk or posedge reg_rst) begin
+    if (reg_rst) begin
+      req_meta <= 1'b0;
+      req_seen <= 1'b0;
+    end else if (rst) begin
+      req_meta <= 1'b0;
+      req_seen <= 1'b0;
+    end else begin
+      req_meta <= copy_req;
+      req_seen <= req_meta;
+    end
+  end
 
-  assign capture = req_seen && !copy_ack && !holding;
+  assign capture = req_seen && !copy_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      copy_taken <= 1'b0;
       copy_ack   <= 1'b0;
-      holding    <= 1'b0;
       hold_count <= 2'd0;
     end else if (capture) begin
-      holding    <= 1'b1;
+      copy_taken <= 1'b1;
       hold_count <= 2'd0;
-    end else if (holding) begin
+    end else if (copy_taken && !copy_ack) begin
       hold_count <= hold_count + 2'd1;
       if (hold_count == 2'd2) begin
-        holding  <= 1'b0;
         copy_ack <= 1'b1;
       end
     end else if (copy_ack && !req_seen) begin
-      copy_ack <= 1'b0;
+      copy_taken <= 1'b0;
+      copy_ack   <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (holding && (hold_count == 2'd2)) begin
+    if (copy_taken && !copy_ack && (hold_count == 2'd2)) begin
       status_copy <= status;
     end
   end

@@ -4,6 +4,8 @@
 module wge_regs (
   input  logic        rp_clk,
   input  logic        rst,
+  // the clk domain's reset, which clears the acknowledge synchroniser
+  input  logic        core_rst,
 
   // register port
   input  logic        rp_req,
@@ -22,6 +24,7 @@ module wge_regs (
   output logic [15:0] copy_thermal,
   output logic [15:0] copy_supply,
   output logic        copy_clear_late,
+  input  logic        copy_taken,
   input  logic        copy_ack,
 
   // status copy from the core clock, held while copy_ack is high
@@ -41,26 +44,34 @@ module wge_regs (
   // ==========================================================================
   // Copy handshake, sending side
   // ==========================================================================
-  // The acknowledge synchroniser resets to one, so after a reset of this
-  // domain alone no copy starts until the core side has really dropped its
-  // acknowledge of the copy before.
-  logic ack_seen;
-  logic write_apply;
-  logic copy_start;
-  logic copy_done;
+  // A copy starts when the core side shows neither taken nor acknowledged,
+  // and completes when it shows both: the acknowledge of this copy, since
+  // the core side takes a copy only after both have fallen and while the
+  // request is high. The synchroniser is not reset by this domain, so after
+  // a reset of this domain alone it shows the core side's state from its
+  // first cycle out of reset, a copy taken before the reset included. The
+  // core side's reset clears it asynchronously, also with rp_clk stopped,
+  // so that an acknowledge synchronised before that reset never completes a
+  // copy that the core side lost; the copy is then taken again.
+  logic [1:0] ack_meta;
+  logic [1:0] ack_seen;
+  logic       write_apply;
+  logic       copy_start;
+  logic       copy_done;
 
-  wge_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_ack_sync (
-    .clk      (rp_clk),
-    .rst      (rst),
-    .async_in (copy_ack),
-    .sync_out (ack_seen)
-  );
+  always_ff @(posedge rp_clk or posedge core_rst) begin
+    if (core_rst) begin
+      ack_meta <= 2'b00;
+      ack_seen <= 2'b00;
+    end else begin
+      ack_meta <= {copy_taken, copy_ack};
+      ack_seen <= ack_meta;
+    end
+  end
 
   // Registers change only between copies, never on the edge that starts one.
-  assign copy_start = !copy_req && !ack_seen && !write_apply;
-  assign copy_done  = copy_req && ack_seen;
+  assign copy_start = !copy_req && (ack_seen == 2'b00) && !write_apply;
+  assign copy_done  = copy_req && (ack_seen == 2'b11);
 
   always_ff @(posedge rp_clk) begin
     if (rst) begin

@@ -76,18 +76,18 @@ set sensor_clock [get_pins -of_objects $sensor -filter "name == CLK"]
 
 # CODE and DONE leave the macro up to 14 ns after the falling edge of its CLK
 # pin and are captured by clk flops at the 15th clk edge after it (16.0 ns),
-# so setup moves 15 cycles and hold stays at the launching edge. The top
-# bench binds a capture check into the macro's model, so it acts in every
-# run on RTL and netlists. Wherever a run converts, it asserts that CLK is
-# still low at that edge, and that the codes, valid bits and sensor_late read
-# from CODES and STATUS are what CODE and DONE held at that edge.
+# so setup moves 15 cycles and hold stays at the launching edge. The phase
+# counter of wge_sensor_ctrl makes CLK fall on the edge that leaves phase 15
+# and loads the capture flops on the edge that leaves phase 30. The top
+# bench's sensor run stores a DONE raised 0.1 ns before that edge and flags
+# one raised 0.1 ns after it as late. In every top bench run the capture check
+# asserts from the ports that thr_req moves only at the third clk edge after
+# that edge, or with a register write in flight, and that sensor_late and the
+# valid bits read back agree with DONE there.
 set_multicycle_path -setup -end 15 -fall_from $sensor_clock -to [get_clocks clk]
 set_multicycle_path -hold  -end 14 -fall_from $sensor_clock -to [get_clocks clk]
 
 # CODE turns unknown, and DONE falls, at the next rising edge of CLK, 17.07 ns
-# after the falling edge. The same check asserts that CLK rises at the 16th
-# clk edge, and that thr_req follows a stored code at the third clk edge
-# after the 15th, which fails for a capture at the 14th or 16th. The capture
-# is one clk cycle before the rise, so hold from the rise is checked one
-# cycle back.
+# after the falling edge. CLK rises on the edge that leaves phase 31, one clk
+# cycle after the capture, so hold from the rise is checked one cycle back.
 set_multicycle_path -hold  -end 1 -rise_from $sensor_clock -to [get_clocks clk]

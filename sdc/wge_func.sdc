@@ -94,7 +94,9 @@ if {$scan_ports_free} {
 
 # The register port reaches the core only through four-phase request and
 # acknowledge synchronisers and the data they qualify, held stable for the
-# whole handshake. Each way is bounded to one core period without hold.
+# whole handshake; each domain's reset also clears the other domain's
+# synchroniser asynchronously. Each way is bounded to one core period
+# without hold or removal.
 set_max_delay -ignore_clock_latency $async_bound -from [get_clocks rp_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk] -to [get_clocks rp_clk]
 set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]

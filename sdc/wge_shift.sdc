@@ -47,8 +47,14 @@ set_output_delay {*}$rp_outside -min $hold_outside $rp_outputs
 # The tester drives clk and rp_clk from one 100 MHz source, so the two are
 # timed together here, chains and lockup latches included. A functional path
 # from the other domain ends on a D pin, which no scan flop takes while
-# scan_en is high, so it has no hold requirement in this mode.
-set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
-set rp_data_pins  [get_pins -of_objects [all_registers -clock rp_clk -edge_triggered] -filter "name == D"]
+# scan_en is high, or on the asynchronous clear of one of the register
+# copy's two handshake synchronisers, which are in no chain and which this
+# mode never reads. Neither has a hold or removal requirement in this mode.
+set clk_data_pins  [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set rp_data_pins   [get_pins -of_objects [all_registers -clock rp_clk -edge_triggered] -filter "name == D"]
+set clk_clear_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == RESETN"]
+set rp_clear_pins  [get_pins -of_objects [all_registers -clock rp_clk -edge_triggered] -filter "name == RESETN"]
 set_false_path -hold -from [get_clocks rp_clk] -to $clk_data_pins
 set_false_path -hold -from [get_clocks clk] -to $rp_data_pins
+set_false_path -hold -from [get_clocks rp_clk] -to $clk_clear_pins
+set_false_path -hold -from [get_clocks clk] -to $rp_clear_pins

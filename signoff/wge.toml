@@ -76,12 +76,23 @@ scheme = "reset"
 from   = ["rst_n"]
 reason = "the asynchronous reset pin reaches only the two-flop reset synchronisers of the clk and rp_clk domains"
 
-# Register copy between rp_clk and clk: a four-phase request and acknowledge,
-# each through a two-flop synchroniser (wge_sync)
+# Register copy between rp_clk and clk: a four-phase request, and an
+# acknowledge in two levels (taken, then acknowledged with the snapshot),
+# each through a two-flop synchroniser
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs*copy_req*", "u_config*copy_ack*"]
-reason = "four-phase request (rp_clk to clk) and acknowledge (clk to rp_clk) of the register copy"
+from   = ["u_regs*copy_req*", "u_config*copy_taken*", "u_config*copy_ack*"]
+reason = "four-phase request (rp_clk to clk) and two-level acknowledge (clk to rp_clk) of the register copy"
+
+# Each domain's reset clears the other domain's synchroniser of that
+# handshake at once, so that a level synchronised before the reset is never
+# taken after it, also with the synchroniser's clock stopped (interface
+# specification 6.3)
+[[crossing]]
+scheme = "reset"
+from   = ["clk_rst*", "u_rp_reset_sync*"]
+to     = ["u_regs*ack_meta*", "u_regs*ack_seen*", "u_config*req_meta*", "u_config*req_seen*"]
+reason = "the clk domain's registered reset clears the acknowledge synchroniser of the rp_clk side, and the rp_clk domain's synchronised reset clears the request synchroniser of the clk side; both are two-flop chains that take nothing else"
 
 # The copied registers and the status snapshot are held for the whole
 # handshake and taken only on the edge that the synchronised request (or

@@ -473,6 +473,7 @@ module wge_tb;
   // Register port master and checks
   // --------------------------------------------------------------------------
   bit          rp_busy = 1'b0;
+  bit          prompt_release = 1'b0;     // release each request at its acknowledge
   longint      ack_rp_cycle = 0;           // rp_clk cycle at which the last access was acknowledged
   logic        access_aborted;
   logic [31:0] first_rdata;
@@ -539,7 +540,7 @@ module wge_tb;
     first_rdata = rp_rdata;
 
     // hold the request a little longer at random, then release it
-    if (!access_aborted) begin
+    if (!access_aborted && !prompt_release) begin
       repeat (random_below(3)) @(negedge rp_clk);
     end
     rp_req = 1'b0;
@@ -1120,6 +1121,7 @@ module wge_tb;
         $display("  (register domain reset %0.1f rp_clk cycles after the SHAPE write's request)", point / 2.0);
       end
     end
+    test_copy_clk_alone();
     quiet_end();
   endtask
 
@@ -1347,7 +1349,157 @@ module wge_tb;
       end
     end
     rp_write(REG_CONTROL, 32'h0);
+    test_copy_rp_alone();
     quiet_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register copy across a reset of one domain alone
+  // --------------------------------------------------------------------------
+  // A write is acknowledged only once the clk domain has taken the copy that
+  // carries it, with a status snapshot taken after that (interface
+  // specification 6.1 and 6.3), whichever domain a reset reaches alone.
+  //
+  // Register domain alone, at its minimum of two rp_clk edges, with clk
+  // stopped at each clk cycle of a copy and kept stopped for longer than
+  // 45 ns after rst_n rises: the copy that the clk side took before the
+  // reset is not taken for the next one. A write made in the first cycle
+  // after the reset is acknowledged once its copy, with the reset shape and
+  // the clear of sensor_late, has arrived, and a batch offered at its
+  // acknowledge runs in the reset shape to its last beat.
+  //
+  // clk domain alone, with rp_clk stopped at each rp_clk edge of a write's
+  // copy and started again 1.9 ns after rst_n rises, and by a short pulse of
+  // four to eight clk edges between two rp_clk edges: a busy engine is reset,
+  // and the write is acknowledged only after the copy is taken again, so a
+  // STATUS read right after it shows the engine idle.
+  localparam int  COPY_CLK_POINTS  = 60;    // clk cycles, one copy between the domains (six rp_clk cycles) and more
+  localparam int  COPY_RP_POINTS   = 12;    // rp_clk edges from a write's request past its acknowledge
+  localparam real RESTART_AFTER_NS = 1.9;   // rp_clk's first edge after rst_n rises
+
+  bit acked_at_reset = 1'b0;                // the write was acknowledged, or over, when rst_n fell
+
+  // Stops clk on a falling edge, resets the register domain alone across two
+  // rp_clk edges, and starts clk again restart_ns after rst_n rises.
+  task automatic reset_rp_clk_stopped(input real restart_ns);
+    clk_running = 1'b0;
+    @(posedge rp_clk);
+    #(1.0);
+    rst_n = 1'b0;
+    repeat (RP_ALONE_EDGES) @(posedge rp_clk);
+    #(1.0);
+    rst_n = 1'b1;
+    fork
+      begin
+        #(restart_ns);
+        clk_running = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Stops rp_clk after a rising edge and resets the clk domain alone for
+  // about 64 ns; rp_clk rises again RESTART_AFTER_NS after rst_n does. The
+  // clock generator's rising edges fall on a 5 ns grid from 2.5 ns.
+  task automatic reset_clk_rp_stopped();
+    real edge_ns;
+    rp_running = 1'b0;
+    #(1.0);
+    acked_at_reset = rp_ack === 1'b1 || rp_req === 1'b0;
+    rst_n = 1'b0;
+    edge_ns = 2.5 + 5.0 * $ceil(($realtime + 64.0 - 2.5) / 5.0);
+    #(edge_ns - RESTART_AFTER_NS - $realtime);
+    rst_n = 1'b1;
+    #(0.1);
+    rp_running = 1'b1;
+  endtask
+
+  // Resets the clk domain alone by rst_n low across clk_edges clk edges,
+  // between two rp_clk edges, with both clocks running.
+  task automatic reset_clk_short(input int clk_edges);
+    @(posedge rp_clk);
+    #(0.2);
+    acked_at_reset = rp_ack === 1'b1 || rp_req === 1'b0;
+    rst_n = 1'b0;
+    repeat (clk_edges) @(posedge clk);
+    #(0.1);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_copy_rp_alone();
+    int  errors_before;
+    real restart_ns [4] = '{46.0, 60.0, 90.0, 127.0};
+
+    $display("reset cycles run: register domain alone with clk stopped at each clk cycle of a copy");
+    for (int point = 0; point < COPY_CLK_POINTS; point++) begin
+      errors_before = errors;
+      rp_write(REG_SHAPE, batch_shape[7]);
+      poll_expect(REG_STATUS, 32'h0, STATUS_SHAPE_PENDING, RELOAD_NS);
+      done_delay_ns = 20.0;
+      rp_write(REG_CONTROL, 32'h3);
+      poll_expect(REG_STATUS, STATUS_SENSOR_LATE, STATUS_SENSOR_LATE);
+      done_delay_ns = 10.0;
+      rp_write(REG_CONTROL, 32'h3);
+      while (rp_cycle < ack_rp_cycle + WRITE_SPACING) @(negedge rp_clk);
+      repeat (point) @(negedge clk);
+      reset_rp_clk_stopped(restart_ns[point % 4]);
+      fork
+        rp_write(REG_CONTROL, 32'h0);
+        begin
+          wait (rp_ack === 1'b1);
+          run_batches(8, 9, 1'b1);
+        end
+      join
+      read_expect(REG_STATUS, 32'h0, STATUS_SENSOR_LATE | STATUS_CFG_ERROR);
+      read_expect(REG_SHAPE, SHAPE_RESET);
+      poll_expect(REG_STATUS, 32'h0, STATUS_SHAPE_PENDING | STATUS_BUSY, RELOAD_NS);
+      if (errors != errors_before) begin
+        $display("  (clk stopped %0d clk cycles into the copy, started %0.0f ns after rst_n rose)", point,
+                 restart_ns[point % 4]);
+      end
+    end
+  endtask
+
+  task automatic test_copy_clk_alone();
+    int errors_before;
+
+    $display("reset run: clk domain alone at each rp_clk edge of a write's copy");
+    for (int point = 0; point < 2 * COPY_RP_POINTS; point++) begin
+      errors_before = errors;
+      hold_drain = 1'b1;
+      fork
+        run_batches(8, 9);
+        begin
+          while (accepted < batch_first_beat[8] + batch_beats[8]) @(negedge clk);
+          poll_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
+          rp_write(REG_THERMAL, THERMAL_RESET);
+          while (rp_cycle < ack_rp_cycle + WRITE_SPACING) @(negedge rp_clk);
+          prompt_release = 1'b1;
+          fork
+            rp_write(REG_CONTROL, 32'h0);
+            begin
+              @(posedge rp_req);
+              repeat (point / 2 + 1) @(posedge rp_clk);
+              abandon();
+              if (point % 2 == 0) begin
+                reset_clk_rp_stopped();
+              end else begin
+                reset_clk_short(CLK_ALONE_EDGES + (point / 2) % 5);
+              end
+            end
+          join
+          if (!acked_at_reset) begin
+            read_expect(REG_STATUS, 32'h0, STATUS_BUSY);
+          end
+          prompt_release = 1'b0;
+        end
+      join
+      hold_drain = 1'b0;
+      poll_expect(REG_STATUS, 32'h0, STATUS_SHAPE_PENDING | STATUS_BUSY | STATUS_CFG_ERROR, RELOAD_NS);
+      if (errors != errors_before) begin
+        $display("  (clk domain reset %s after rp_clk edge %0d of the write)",
+                 (point % 2 == 0) ? "with rp_clk stopped" : "by a short pulse", point / 2 + 1);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------

@@ -63,10 +63,13 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 # are threaded into the lanes' chains after global placement. The sensor's
 # EN and SEL registers run on the inverse of the divider's gated clock, so
 # they map to falling-edge registers, which have no scan twin in the kit;
-# they stay out of the chains.
+# they stay out of the chains. So do the register copy's two handshake
+# synchronisers, which the other domain's reset clears asynchronously: the
+# kit has no scan register with an asynchronous clear.
 export FLOW_COMMON_DIR  = $(WGE_ROOT)/flow/common
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_SWAP_KEEP   = u_sensor_ctrl.sensor_en* u_sensor_ctrl.sensor_sel*
+export SCAN_SWAP_KEEP   = u_sensor_ctrl.sensor_en* u_sensor_ctrl.sensor_sel* \
+                          u_regs.ack_meta* u_regs.ack_seen* u_config.req_meta* u_config.req_seen*
 
 # Floorplan: outline, lanes, sensor, channels and pins from the lane
 # master's size. floorplan.tcl sets the outline before the stock step and
