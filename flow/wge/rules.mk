@@ -178,6 +178,7 @@ WGE_ECO_FULL_REROUTE  ?= 0
 
 $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/clock_rules.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
                       $(WGE_FLOW_DIR)/eco_supply.tcl $(WGE_FLOW_DIR)/eco_sensor.tcl \
+                      $(WGE_FLOW_DIR)/eco_pre_repair.tcl $(WGE_FLOW_DIR)/eco_clock_slew.tcl \
                       $(WGE_FLOW_DIR)/eco_clock.tcl $(WGE_FLOW_DIR)/clock_tree.tcl $(WGE_LANE_CLOCK) \
                       $(COMMON_FLOW)/timing_summary.tcl
 	rm -f $(WGE_RESULTS)/6_1_fill.* $(WGE_RESULTS)/6_final.* $(WGE_REPORTS)/6_eco_*
@@ -188,7 +189,7 @@ $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(CO
 	  ECO_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) \
 	  ECO_SIGNAL_REPAIR=$(WGE_ECO_SIGNAL_REPAIR) ECO_FULL_REROUTE=$(WGE_ECO_FULL_REROUTE) \
 	  ECO_SUPPLY_TCL=$(WGE_FLOW_DIR)/eco_supply.tcl ECO_CLOCK_TCL=$(WGE_FLOW_DIR)/eco_clock.tcl \
-	  ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_sensor.tcl)
+	  ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_pre_repair.tcl)
 	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
 	cat $(WGE_WORK)/eco_summary.txt
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
