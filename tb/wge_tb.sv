@@ -1687,9 +1687,12 @@ module wge_tb;
     wait_ns(4.0 * CONVERSION_NS);
     read_expect(REG_CODES, 32'h0003_4433);
 
-    // the sticky bit clears by W1C once conversions are in time again
+    // the sticky bit stays set with conversions in time again, across the
+    // copies of 2 us, and clears by W1C
     done_delay_ns = 10.0;
     expect_codes(8'h55, 8'h66);
+    wait_ns(RELOAD_NS);
+    read_expect(REG_STATUS, STATUS_SENSOR_LATE, STATUS_SENSOR_LATE);
     rp_write(REG_STATUS, STATUS_SENSOR_LATE);
     poll_expect(REG_STATUS, 32'h0, STATUS_SENSOR_LATE);
 
