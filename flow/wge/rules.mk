@@ -171,10 +171,15 @@ $(WGE_WORK)/final_pre_eco.odb: $(WGE_WORK)/routed.odb $(COMMON_FLOW)/final_summa
 # machine read 0.9 ps less.
 # WGE_ECO_SIGNAL_REPAIR = 0 leaves the signal nets as routed;
 # WGE_ECO_FULL_REROUTE = 1 routes every signal net again from its guides.
+# Routing only the changed nets stalled on top-route-11: after a pin
+# without access point (DRT-1231) and the retry, 64 passes left 1,719
+# markers across the die. Every signal net is routed again from its guides,
+# the remedy that the kit's notes give for that stop, and the stage fails
+# if the ECO's routing leaves any marker.
 WGE_ECO_SETUP_MARGIN  ?= 5
 WGE_ECO_HOLD_MARGIN   ?= 10
 WGE_ECO_SIGNAL_REPAIR ?= 1
-WGE_ECO_FULL_REROUTE  ?= 0
+WGE_ECO_FULL_REROUTE  ?= 1
 
 $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/clock_rules.tcl $(WGE_FLOW_DIR)/supply_shapes.tcl \
                       $(WGE_FLOW_DIR)/eco_supply.tcl $(WGE_FLOW_DIR)/eco_sensor.tcl \
@@ -192,6 +197,8 @@ $(WGE_WORK)/final.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl $(CO
 	  ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_pre_repair.tcl)
 	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco_summary.txt
 	cat $(WGE_WORK)/eco_summary.txt
+	@test -f $(WGE_REPORTS)/6_eco_route_drc.rpt && ! grep -q 'violation type' $(WGE_REPORTS)/6_eco_route_drc.rpt \
+	  || { echo "The ECO's routing left $$(grep -c 'violation type' $(WGE_REPORTS)/6_eco_route_drc.rpt) markers ($(WGE_REPORTS)/6_eco_route_drc.rpt)"; exit 1; }
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
 	  > $(WGE_LOGS)/final_eco.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final_eco.make.log; exit 1; }
 	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,6_2_cell_report,REPORT_ODB=6_final.odb)
