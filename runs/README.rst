@@ -318,3 +318,6 @@ less the 172.638 x 126.360 um notch.
   layouts.
 * ``engine_model_check_1_0.txt``: the engine timing model check on release
   1.0's Liberty, which it fails.
+* ``release_1_2.rst``: the register copy's miss across one-domain resets,
+  its mend and tests, the lane rebuilt with release 1.1's checksums, and
+  top-route-11.

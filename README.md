@@ -11,6 +11,19 @@ the register block and the control of the thermal and supply sensor macro
 
 ## Sign-off
 
+Release 1.2 mends the register copy between the two clock domains
+(commit 0a81b9e; `runs/release_1_2.rst`). After a reset of one domain
+alone, with the other domain's clock stopped or with a short `clk`-only
+pulse, a write could be acknowledged on an acknowledge that answered
+another copy, before the `clk` domain took the copy that carried it
+(interface specification, 6.1 and 6.3). Releases 1.0 and 1.1 hold that
+defect. The top bench now sweeps both cases and fails on the RTL before
+the mend. Release 1.2's layout is lane-route-9, rebuilt here stage for
+stage with the same checksums, and top-route-11, whose ECO is being run
+again: its first ECO left 1,719 routing markers, and the ECO now routes
+every signal net again and fails on any marker. **Release 1.2 is not yet
+signed off.**
+
 Release 1.0 is the signed-off build: commit e6f0e0f, lane-route-8 and
 top-route-9. On 2026-12-25, `make signoff` rebuilt both levels from a fresh
 clone with an empty `build/`, ran `signoff run` on each and then every
@@ -44,9 +57,11 @@ marks the two slew items open from the pending list and still fails:
     SIGNOFF PASS wge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL wge (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
 
-The RTL is frozen as of commit f60a6c0, and release 1.1 changes none of
-it. Each later RTL change names its reason in its commit message: two
-lane changes, one from a path report and one from a failing reset test.
+The RTL is frozen as of commit f60a6c0. Each later RTL change names its
+reason in its commit message: two lane changes, one from a path report and
+one from a failing reset test, and release 1.2's change of the top's
+register copy (`wge`, `wge_regs`, `wge_config`), from the failing copy
+tests.
 
 ## Release 1.1
 
