@@ -3,9 +3,9 @@
    release_1_2.rst    The register copy's handshake across one-domain resets
    ===========================================================================
 
-==========================================================
+=============================================================
 Briarwood-WGE release 1.2: register copy and one-sided resets
-==========================================================
+=============================================================
 
 1. The miss
 ===========
