@@ -488,6 +488,12 @@ The figures below rest on models or samples rather than on a full check.
 The engine is signed off (``make signoff`` at e6f0e0f, lane-route-8 and
 top-route-9), and both release runs pass. The items below are open.
 
+* These views are release 1.0's. Its register copy can acknowledge a write
+  before the ``clk`` domain has taken it, after a reset of one domain alone
+  with the other clock stopped or a short ``clk``-only pulse (interface
+  specification, 6.3, which states the mended behaviour). Release 1.2
+  mends the top's RTL; its views have not been collected.
+
 * Flat timing (every register, both modes): hold +4.8 ps at FF on the
   block's own path ``u_grad_compressor.out_word[8]`` into
   ``u_foot5.grd_data[8]``, which the block's sign-off reports too. The
