@@ -249,6 +249,26 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 beyond the stock classes
      - 109,073
      - scan margin, trunk register, ECO balance by threshold voltage; clk spread 39.4 ps; 1,578 hold buffers; SIGNOFF FAIL on one pin's clock slew at TT (65.1 ps), every project check passes; see release_1_1.rst
+   * - lane-route-9 (rebuilt)
+     - wge_lane
+     - GDS, ECO, sign-off (built in a fresh clone at 7dd8816 on another machine; ``make signoff`` at 2ef3330)
+     - +10.7
+     - 0
+     - +6.6
+     - 0
+     - 0 beyond the stock classes
+     - 9,487.5
+     - every stage's checksum equals release 1.1's; SIGNOFF PASS (recorded), release run PASS; see release_1_2.rst
+   * - top-route-11
+     - wge
+     - GDS, ECO twice, sign-off (``make signoff`` at 2ef3330)
+     - +20.3
+     - 0
+     - +0.4
+     - 0
+     - 0 beyond the stock classes
+     - 109,073
+     - register copy mended; ECO slew buffer on one clock pin; first ECO left 1,719 routing markers, second routed every signal net again to 0; clock slew 25.5 ps at TT; 1,635 hold buffers; SIGNOFF PASS (recorded); see release_1_2.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -319,5 +339,9 @@ less the 172.638 x 126.360 um notch.
 * ``engine_model_check_1_0.txt``: the engine timing model check on release
   1.0's Liberty, which it fails.
 * ``release_1_2.rst``: the register copy's miss across one-domain resets,
-  its mend and tests, the lane rebuilt with release 1.1's checksums, and
-  top-route-11.
+  its mend and tests, the lane rebuilt with release 1.1's checksums,
+  top-route-11 and ``make signoff`` of release 1.2.
+* ``wge_route11/`` and ``wge_lane_route9_rebuild/``: flow summaries of
+  top-route-11 by stage, its ECO's clock-slew list, worst paths and
+  clock-tree excerpts, both levels' sign-off and release verdict lines,
+  and the project checks.

@@ -152,3 +152,83 @@ markers and wrote its database. The run was stopped there; the ECO now
 routes every signal net again from its guides and fails on any marker
 (commit aee24f0), and it was started again at 19:56 on the same routed
 database.
+
+The second ECO made the same edits (the same balance swaps, the same
+slew buffer, 74 cells added and 3 resized), took every signal net's wires
+(21,807 nets, guides kept) and routed them again to 0 markers in about an
+hour; the stage ended at 21:13 with the final report, GDS and pictures.
+Its final report on extracted parasitics:
+
+===============================  ==============  ==============
+figure (flow)                    top-route-10    top-route-11
+===============================  ==============  ==============
+setup WNS at SS                  n/a             +11.8 ps
+hold WNS at SS                   n/a             +20.4 ps
+clk registers at SS              470.8 to 510.2  459.4 to 515.5
+clk spread at SS / FF            39.4 / 49.2 ps  56.0 / 37.2 ps
+logic cells                      23,305          23,369
+hold buffers                     1,578           1,635
+clock-net buffers                1,339           1,418
+===============================  ==============  ==============
+
+The fast corner of the flow's report shows -13.5 ps of setup and -310 ps
+of hold on the divided clocks, whose latency a session with both corners
+takes from the slow corner (section 4.6 of ``runs/release_1_1.rst``);
+sign-off, one corner at a time, reads them as met.
+
+5. Sign-off
+===========
+
+``make -k signoff SIGNOFF_ARGS=--record`` ran in the same clone at commit
+2ef3330 from 21:24. No input of a finished stage had changed, so it rebuilt
+nothing but the top's two pictures. A first run at e9628d2, stopped at
+21:24, had failed the top's ``clocks`` check on the pending list alone
+("nothing fails under the pending row wge:clocks:slew*: remove the row");
+2ef3330 takes the row out. Verdicts:
+
+    SIGNOFF PASS wge_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wge: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's figures (``runs/wge_route11/signoff.txt``): setup +20.3 ps at
+SS; hold +20.4 ps at SS, +10.0 ps at TT and +0.4 ps at FF; clk port skew
+44.8 ps (limit 53.3 ps); worst clock slew 25.5 ps at TT (limit 60 ps);
+static drop 1.103% (VDD) and 1.177% (VSS); 420.75 mW in ``test=workload``
+(release 1.1: 420.48 mW); 343,124 um of wire.
+
+The FF hold path runs from ``opd_data[30]`` into
+``u_act_compressor.low_data[30]``, whose clock passes the ECO's slew buffer
+(34.8 ps at FF) ahead of the clock gate ``_28873_``. The ECO timed the
+buffer's new net without wire (EST-0027) when it repaired hold at 10 ps.
+The port skew's worst register, ``u_act_compressor.high_data[206]``, sits
+45 ps ahead of the mean at SS. Neither was repaired.
+
+Every project check passed (``runs/wge_route11/checks.txt``): the
+floorplan checks of both levels, the SLVT share (engine 12.6%), channel
+widths (9.360 to 9.408 um), bump feed points, the four-state reset run, the
+scan flush of both levels, the IR shares (8 of 8; stacked VDD 2.789%, VSS
+2.804%), flat timing in both modes at three corners (func setup +12.1 ps at
+SS, hold +18.7 ps at SS and +6.2 ps at FF; clk spread across both levels
+76.9 ps at SS, 47.9 ps at FF) and the engine timing model (18 of 18). The
+run ended with status 0 at 22:39.
+
+The release runs (``signoff run --release``, with the lock and
+``runs/signoff.csv`` from the run, from the checkout at 2ef3330 on the same
+builds) passed:
+
+    SIGNOFF PASS wge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+6. Aims left open
+=================
+
+The aims of release 1.1 against release 1.2's top:
+
+* clk spread at SS 56.0 ps (flow; aim 50 ps, 39.4 ps in 1.1) and across
+  both levels 76.9 ps (aim 60 ps, 60.8 ps in 1.1). The act compressor's
+  registers sit 45 ps ahead of the mean after the second ECO; the cause
+  was not traced.
+* Hold buffers 1,635 (aim 1,455; 1,578 in 1.1).
+* Engine power 420.75 mW, 0.34 mW above release 1.0's 420.41 mW; the ECO
+  balance moved 300 clock buffers to SLVT (219 in 1.1).
+* Flat hold at FF +6.2 ps (aim +5 ps): met; the top's own FF hold at
+  sign-off is +0.4 ps (section 5).

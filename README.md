@@ -7,24 +7,40 @@ around a shared top (`wge`) that holds the compressors, the drain collector,
 the register block and the control of the thermal and supply sensor macro
 (`wge_sensor`). It is built in ASAP7 for a 937.5 MHz core clock.
 
-<img src="doc/images/wge_routed.png" alt="Routed engine, top-route-10" width="480">
+<img src="doc/images/wge_routed.png" alt="Routed engine, top-route-11" width="480">
 
 ## Sign-off
 
-Release 1.2 mends the register copy between the two clock domains
-(commit 0a81b9e; `runs/release_1_2.rst`). After a reset of one domain
+Release 1.2 is the signed-off build: lane-route-9 and top-route-11, with
+`make signoff` at commit 2ef3330. It mends the register copy between the
+two clock domains (`runs/release_1_2.rst`). After a reset of one domain
 alone, with the other domain's clock stopped or with a short `clk`-only
-pulse, a write could be acknowledged on an acknowledge that answered
-another copy, before the `clk` domain took the copy that carried it
-(interface specification, 6.1 and 6.3). Releases 1.0 and 1.1 hold that
-defect. The top bench now sweeps both cases and fails on the RTL before
-the mend. Release 1.2's layout is lane-route-9, rebuilt here stage for
-stage with the same checksums, and top-route-11, whose ECO is being run
-again: its first ECO left 1,719 routing markers, and the ECO now routes
-every signal net again and fails on any marker. **Release 1.2 is not yet
-signed off.**
+pulse, releases 1.0 and 1.1 could acknowledge a write on an acknowledge
+that answered another copy, before the `clk` domain took the copy that
+carried it (interface specification, 6.1 and 6.3). The top bench now
+sweeps both cases and fails on the RTL before the mend.
 
-Release 1.0 is the signed-off build: commit e6f0e0f, lane-route-8 and
+Both levels were built in one fresh clone with an empty `build/`: the lane
+at 7dd8816 (its inputs have not changed since), the top from synthesis to
+detailed routing at cf2debd, and the top's ECO again at aee24f0, after its
+first ECO had left 1,719 routing markers. No input of a finished stage
+changed after it ran, so `make -k signoff SIGNOFF_ARGS=--record` at
+2ef3330 rebuilt nothing, ran `signoff run` on each level and then every
+project check, and ended with status 0:
+
+    SIGNOFF PASS wge_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wge: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every project check passed (`runs/wge_route11/checks.txt`). The release runs
+(`signoff run --release`, with the lock and the recorded figures, on the
+same builds) gave:
+
+    SIGNOFF PASS wge_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpts are in `runs/wge_route11/` and `runs/wge_lane_route9_rebuild/`.
+
+Release 1.0 was signed off at commit e6f0e0f, lane-route-8 and
 top-route-9. On 2026-12-25, `make signoff` rebuilt both levels from a fresh
 clone with an empty `build/`, ran `signoff run` on each and then every
 project check, and ended with status 0. Its release runs (`signoff run
@@ -62,6 +78,49 @@ reason in its commit message: two lane changes, one from a path report and
 one from a failing reset test, and release 1.2's change of the top's
 register copy (`wge`, `wge_regs`, `wge_config`), from the failing copy
 tests.
+
+## Release 1.2
+
+Release 1.2 changes the top's RTL in its register copy and nothing else
+in the design; the lane is release 1.1's. Its flow changes are these:
+
+* The ECO estimates each clock pin's slew at TT from its extracted SS and
+  FF slews and buffers a pin that comes within 8 ps of the 60 ps limit
+  (`flow/wge/eco_clock_slew.tcl`). On top-route-11 it buffered one, the
+  clock pin of a clock gate 89 um from its leaf buffer (80.4 ps
+  estimated); the worst clock slew at sign-off is 25.5 ps at TT.
+* The ECO routes every signal net again from its guides, and the stage
+  fails if its routing leaves a marker. Routing only the changed nets
+  stalled at 1,719 markers on top-route-11.
+
+| Figure | Release 1.1 (top-route-10) | Release 1.2 (top-route-11) |
+|---|---|---|
+| Top logic cells | 23,305 | 23,369 |
+| Top hold buffers (cells named `hold*`) | 1,578 | 1,635 |
+| Top clock buffers and inverters | 1,339 | 1,418 |
+| Top clk registers, SS (flow) | 470.8 / 499.5 / 510.2 ps, spread 39.4 ps | 459.4 / 504.3 / 515.5 ps, spread 56.0 ps |
+| Top clk spread at FF (flow) | 49.2 ps | 37.2 ps |
+| Top setup WNS at SS | +14.1 ps | +20.3 ps |
+| Top hold WNS at SS, TT and FF | +20.7, n/a and +8.0 ps | +20.4, +10.0 and +0.4 ps |
+| Top clk port skew | 28.7 ps | 44.8 ps (limit 53.3) |
+| Top worst clock slew at TT | 65.1 ps (limit 60) | 25.5 ps |
+| Top static IR drop, VDD and VSS | 1.103% and 1.177% | 1.103% and 1.177% |
+| Engine power, `test=workload` | 420.48 mW | 420.75 mW |
+| Top cell area and wire length | 4,273.9 um2, 342,171 um | 4,286.0 um2, 343,124 um |
+| Flat timing: setup at SS, hold at FF | +6.3 and +7.2 ps | +12.1 and +6.2 ps |
+| Flat clk spread across both levels, SS | 60.8 ps | 76.9 ps |
+
+Figures are sign-off's at SS unless marked ("flow": the flow's final
+report on extracted parasitics). The lane's figures are release 1.1's:
+setup +10.7 ps, hold +6.6 ps at FF, 22,584 cells, 51.75 mW.
+
+The slew buffer sits ahead of a clock gate that clocks operand-port
+registers of the activation compressor, and it added 35 ps at FF to that
+gated branch, which the ECO timed without the new net's wire. That branch
+now sets both the FF hold (+0.4 ps, `opd_data[30]` into
+`u_act_compressor.low_data[30]`) and, with the act compressor's early
+registers (459.4 ps against a mean of 504.3 ps at SS), the port skew.
+Both pass; neither was repaired.
 
 ## Release 1.1
 
@@ -133,30 +192,33 @@ hold-buffer miss comes from the tree stage (1,243 in the log, 1,034 and
 budget, `runs/release_1_1.rst`, section 4.5) still in it.
 `runs/release_1_1.rst` gives each cause, its fix and its measured gain.
 
-### Closed and open
+## Closed and open
 
 | Item | State | Figure (run) |
 |---|---|---|
-| Release 1.0 | **SIGNOFF PASS** at both levels (`make signoff` at e6f0e0f; release runs PASS, 29 and 30 checks with lock and record) | lane-route-8, top-route-9 |
-| Lane `wge_lane`, release 1.1 | **SIGNOFF PASS** (`make signoff` at 1cf8edf); release run PASS, 29 checks with lock and record | setup +10.7 ps at SS, hold +6.6 ps at FF; 22,584 cells, 2,092 hold buffers (lane-route-9) |
-| Top `wge`, release 1.1 | **not signed off**: 27 checks pass, `clocks` fails on one pin's slew at TT (65.1 ps, limit 60) on `u_foot7.lane_busy_seen`, 80.7 um from its leaf buffer; listed in `signoff/pending`; release run fails the same item, 29 other checks pass with lock and record | setup +14.1 ps at SS; hold +20.7 ps at SS and +8.0 ps at FF; 23,305 cells, 1,578 hold buffers (top-route-10) |
-| Top clock spread | closed in 1.1: 39.4 ps at SS (aim 50), from 97.5 | top-route-10 |
-| Hold repair volume | top 1,578 hold buffers, **aim of 1,455 missed**; lane 2,092 (from 2,640) | top-route-10, lane-route-9 |
-| Power | **engine aim missed by 0.07 mW** (420.48 against 420.41 mW): SLVT clock buffers from the ECO balance | top-route-10 |
-| Flat timing across levels | checks pass: func setup +6.3 ps at SS, hold +20.7 ps (SS) and +7.2 ps (FF), TNS 0; clk spread across both levels 60.8 ps at SS (aim 60 missed by 0.8 ps): the lanes' registers sit 8.7 ps later on average than the top's | `make flat-sta` on top-route-10 and lane-route-9 |
-| Engine timing model | closed: clk tree paths from the flat arrivals at each corner, checked in `make checks` and `make handoff`; `make handoff-collect` on release 1.0's build writes it with the views, 18 of 18 items at three corners, SDC check 12 of 12, 82 files with a manifest (`runs/wge_route9/handoff/`) | `runs/engine_model_check_1_0.txt` (fails on 1.0's view) |
-| Repeatability | on this machine, detailed routing of top-route-9 repeated byte for byte; on another machine the routed top moved (setup up to 5.7 ps); cause not narrowed further | `runs/release_1_1.rst`, section 2 |
+| Release 1.2 | **SIGNOFF PASS** at both levels (`make signoff` at 2ef3330, recorded); release runs with lock and record PASS, 29 and 30 checks | lane-route-9, top-route-11 |
+| Top `wge`, release 1.2 | **SIGNOFF PASS**, 28 checks | setup +20.3 ps at SS; hold +20.4 ps at SS, +10.0 ps at TT, +0.4 ps at FF; 23,369 cells, 1,635 hold buffers (top-route-11) |
+| Lane `wge_lane`, release 1.2 | **SIGNOFF PASS**, 27 checks; the build repeats release 1.1's lane stage for stage | setup +10.7 ps at SS, hold +6.6 ps at FF; 22,584 cells, 2,092 hold buffers (lane-route-9) |
+| Register copy across one-domain resets | closed in 1.2: two-level acknowledge and clears across the domains; two bench sweeps that fail on the RTL before the mend | top bench `test=reset`, `test=reset_cycles` |
+| Top clock slew | closed in 1.2: 25.5 ps at TT (limit 60); release 1.1's top failed at 65.1 ps | top-route-11 |
+| Releases 1.0 and 1.1 | 1.0 signed off at e6f0e0f; 1.1's top not signed off (clock slew). Both hold the register copy defect | lane-route-8, top-route-9; top-route-10 |
+| Top clock spread | 56.0 ps at SS (flow), **aim of 50 ps missed** (39.4 ps in 1.1): the act compressor's registers sit 45 ps early | top-route-11 |
+| Hold repair volume | top 1,635 hold buffers, **aim of 1,455 missed**; lane 2,092 (from 2,640 in 1.0) | top-route-11, lane-route-9 |
+| Power | engine 420.75 mW, **0.34 mW over release 1.0's 420.41 mW**: the top's own clock tree (300 buffers moved to SLVT by the ECO balance) | top-route-11 |
+| Flat timing across levels | checks pass: func setup +12.1 ps at SS, hold +18.7 ps (SS) and +6.2 ps (FF), TNS 0; clk spread across both levels 76.9 ps at SS, **aim of 60 ps missed** (60.8 ps in 1.1) | `make flat-sta` on top-route-11 and lane-route-9 |
+| Engine timing model | the project check holds the engine Liberty's clk tree paths to the flat arrivals (18 of 18 on release 1.2's views at three corners); the hand-off set was not collected for 1.2: the views handed off are release 1.0's | `runs/engine_model_check_1_0.txt` (fails on 1.0's view) |
+| Repeatability | the lane of release 1.1 rebuilt here on another machine with the same checksum at every stage; on the machine before, detailed routing of top-route-9 repeated byte for byte, while on a third the routed top moved (setup up to 5.7 ps) | `runs/release_1_2.rst`, section 4.1; `runs/release_1_1.rst`, section 2 |
 | Proof invariants | closed: the three invariants never seen failing fail on bad inputs in `make formal-bad` (72 to 431 s) | `runs/formal_bad.txt` |
-| Shift-mode power | measured: lane 18.8 mW, engine 153.1 mW at the typical corner (estimate from set activities) | `make shift-power` on release 1.0's layouts, `runs/shift_power.txt` |
-| ECO stages | closed at both levels: setup, hold and slew repair on the routed database, routed to 0 markers | lane-route-9, top-route-10 |
-| Function | closed at both levels: bench, coverage, mutants; lane reset at its minimum length from random states; top resets at each cycle of a register transfer; sensor capture phase checked in every top run | top 16 bench items, lane 11 (sign-off) |
-| Static IR drop | closed: top 1.103% and 1.177% (share 1.2%) in 1.1; lane and stacked figures by `scripts/ir_shares.py` (8 of 8 pass on release 1.1; stacked VSS 2.804%) | top-route-10, lane-route-9 |
+| Shift-mode power | measured on release 1.0: lane 18.8 mW, engine 153.1 mW at the typical corner (estimate from set activities) | `make shift-power`, `runs/shift_power.txt` |
+| ECO stages | closed at both levels: setup, hold and slew repair on the routed database, routed to 0 markers | lane-route-9, top-route-11 |
+| Function | closed at both levels: bench, coverage, mutants (top survivor 11 left, reasoned in `runs/release_1_2.rst`, section 3); lane reset at its minimum length from random states; top resets at each cycle of a register transfer and one-domain resets at each cycle of a copy; sensor capture phase checked in every top run | top 16 bench items, lane 11 (sign-off) |
+| Static IR drop | closed: top 1.103% and 1.177% (share 1.2%); lane and stacked figures by `scripts/ir_shares.py`, 8 of 8 pass (stacked VDD 2.789%, VSS 2.804%) | top-route-11, lane-route-9 |
 
 Open items:
 
-* Release 1.1's top misses the clock slew limit on one pin (above). The
-  tree stage buffers clock sinks by distance (100 um); a buffer chosen by
-  the sink's extracted slew is the next fix, not yet run.
+* The top's FF hold is +0.4 ps, on the operand port into the activation
+  compressor behind the clock gate whose clock pin the ECO buffered for
+  slew (above); the port skew is 44.8 ps (limit 53.3 ps).
 * The top's clock insertion is set by the two far lanes' chains (about
   477 ps at SS); a faster chain to them was not tried
   (`runs/release_1_1.rst`, section 4.7).
@@ -165,43 +227,45 @@ Open items:
   bits). It cannot look at the capture registers, because sign-off's
   design check keeps the bench from reaching them.
 * `cnv_clk` reaches the sensor's EN and SEL registers 235 to 447 ps after
-  `clk` reaches the registers that feed them; hold there is met with 43
+  `clk` reaches the registers that feed them; hold there is met with
   buffers and 64 ps or more of slack, so the gap stays
   (`runs/release_1_1.rst`, section 4.6).
 * The flow times new ECO nets without wire parasitics (EST-0027); the
   sign-off run confirms them.
+* The hand-off set and the integration notes' figures are release 1.0's
+  (`make handoff` was not run on release 1.2).
 * A `signoff run --only ir` of the top with its output outside
   `build/signoff` gave the lanes no power and no note. The full runs here
   read the lane's power from its own run.
 
 ## Targets against results
 
-Each target of the requirements is listed with its measured value on the signed-off build, release 1.0 (`make signoff` at e6f0e0f, lane-route-8 and top-route-9). Release 1.1's figures are in its own table above.
+Each target of the requirements is listed with its measured value on the signed-off build, release 1.2 (`make signoff` at 2ef3330, lane-route-9 and top-route-11).
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz at SS, hold at SS and FF | lane +9.3 ps setup, +5.7 ps hold at FF; top +22.1 ps setup at SS, hold +13.3 ps at SS and +4.8 ps at FF; flat +9.3 ps setup at SS, +4.8 ps hold at FF | lane-route-8; top-route-9; `make flat-sta` |
-| Throughput | at most 85 cycles per token at 50% density | 80.86 (4 products per cycle); 96.86 with the drain of a 64-token batch | top bench `test=workload` (sign-off run of top-route-9) |
-| Lane size | about 24,000 cells, 6 regfiles | 20,158 synthesised, 23,132 after repair, tree, hold buffers and ECO | lane-route-8 |
-| Top size | about 14,000 cells, no SRAM | 18,733 synthesised, 24,708 after tree, hold, routing and ECO repair (2,909 hold buffers) | top-route-9 |
-| Engine size | about 206,000 cells, 48 SRAMs | 209,764 logic cells, 48 register files | `scripts/slvt_share.tcl` on the final layouts |
-| Lane utilisation | 52% | 49.8% (the outline was set at 52%; see the note below the table) | lane-route-8 |
-| Outline | L of 517.914 x 252.720 um (at most 130,900 um2), lane 90.72 x 106.92 um (at most 9,700 um2) | 130,887 um2 and 9,699.8 um2 (goals met) | lane-route-8; top-route-9 |
-| Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on the final layout of top-route-9 |
-| SLVT share | at most 35% | 12.2% of the engine's final cells (top 11.4%, lane 12.3%) | `scripts/slvt_share.tcl` on the final layouts |
+| Core clock | 937.5 MHz at SS, hold at SS and FF | lane +10.7 ps setup, +6.6 ps hold at FF; top +20.3 ps setup at SS, hold +20.4 ps at SS and +0.4 ps at FF; flat +12.1 ps setup at SS, +6.2 ps hold at FF | lane-route-9; top-route-11; `make flat-sta` |
+| Throughput | at most 85 cycles per token at 50% density | 80.86 (4 products per cycle); 96.86 with the drain of a 64-token batch | top bench `test=workload` (sign-off run of top-route-11) |
+| Lane size | about 24,000 cells, 6 regfiles | 20,158 synthesised, 22,584 after repair, tree, hold buffers and ECO | lane-route-9 |
+| Top size | about 14,000 cells, no SRAM | 18,633 synthesised, 23,369 after tree, hold, routing and ECO repair (1,635 hold buffers) | top-route-11 |
+| Engine size | about 206,000 cells, 48 SRAMs | 204,041 logic cells, 48 register files | `scripts/slvt_share.tcl` on the final layouts |
+| Lane utilisation | 52% | 49.4% (the outline was set at 52%; see the note below the table) | lane-route-9 |
+| Outline | L of 517.914 x 252.720 um (at most 130,900 um2), lane 90.72 x 106.92 um (at most 9,700 um2) | 130,887 um2 and 9,699.8 um2 (goals met) | lane-route-9; top-route-11 |
+| Plain channels | at most 12 um | 9.36 to 9.41 um | `scripts/channel_widths.tcl` on the final layout of top-route-11 |
+| SLVT share | at most 35% | 12.6% of the engine's final cells (top 13.1%, lane 12.6%) | `scripts/slvt_share.tcl` on the final layouts |
 | Outline and edges | L around the notch; operand and drain ports on the notch's inner edges, register port and throttle on the far long edge | met | `scripts/check_floorplan.tcl` on the final layouts |
-| Layers | lanes M1 to M6, top to M7, M8 and M9 power | met at both levels (sign-off routing check) | lane-route-8; top-route-9 |
-| Static IR drop | 3% per core rail, lane and top added (the specification's shares: lane 1.8%, top 1.2%); 2% sensor rail | stacked 2.791% VDD, 2.807% VSS; lane 1.688%, 1.629%; top 1.103%, 1.178% (all shares met); sensor rail 0.49% | lane-route-8; top-route-9; `scripts/ir_shares.py` |
-| Sensor rail | reaches only the sensor and its two pads | grid and LVS checks pass | top-route-9 |
-| Power | not specified | 420.4 mW for the engine in `test=workload` (each lane counted with the 51.79 mW of its own run) | top-route-9 |
-| Clock uncertainty, derates, port budgets | 32/10 ps, 5% (10% typical-only), 430/480/530 ps, 4.5 ns | met at both levels; clk port skew 28.2 ps (limit 53.3 ps) | lane-route-8; top-route-9 |
+| Layers | lanes M1 to M6, top to M7, M8 and M9 power | met at both levels (sign-off routing check) | lane-route-9; top-route-11 |
+| Static IR drop | 3% per core rail, lane and top added (the specification's shares: lane 1.8%, top 1.2%); 2% sensor rail | stacked 2.789% VDD, 2.804% VSS; lane 1.686%, 1.627%; top 1.103%, 1.177% (all shares met); sensor rail 0.49% | lane-route-9; top-route-11; `scripts/ir_shares.py` |
+| Sensor rail | reaches only the sensor and its two pads | grid and LVS checks pass | top-route-11 |
+| Power | not specified | 420.75 mW for the engine in `test=workload` (each lane counted with the 51.75 mW of its own run) | top-route-11 |
+| Clock uncertainty, derates, port budgets | 32/10 ps, 5% (10% typical-only), 430/480/530 ps, 4.5 ns | met at both levels; clk port skew 44.8 ps (limit 53.3 ps) | lane-route-9; top-route-11 |
 
 The lane's outline was sized for 52% utilisation (specification, 6.1) from
 3,259 um2 of logic cells (the synthesised area with scan registers, plus 15%
 for repair and the tree) and 57.2 um2 of taps. Rounding the core to its
 grids (9,487.5 um2 against 9,439 um2) already gives 51.7% at that
 allowance, and the final layout of lane-route-8 holds 3,102.2 um2 of logic
-cells and 34.9 um2 of taps, hence 49.8%. No run record states the cause;
+cells and 34.9 um2 of taps, hence 49.8% (lane-route-9: 3,062.3 um2, 49.4%). No run record states the cause;
 it is worked out here from the committed cell reports (`runs/signoff.csv`,
 and `runs/wge_lane_route6/final_cells.txt` of the same database).
 
@@ -216,7 +280,7 @@ Verilog, KLayout and the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, both levels through placement, `signoff run --early` at both levels, and the floorplan, scan, SLVT, channel, bump and four-state checks, as four parallel jobs |
 | `make bench` | both testbenches on the RTL with Verilator |
 | `make lane` | the lane from RTL to GDS, with its ECO stage, and its views (`build/wge_lane/`) |
-| `make top` | the top from RTL to GDS (`build/wge/`), with its ECO stage: 2 h 9 min on 8 threads for top-route-9 |
+| `make top` | the top from RTL to GDS (`build/wge/`), with its ECO stage: about 2 h 50 min on 8 threads for top-route-11, of which the ECO, which routes every signal net again, took 1 h 17 min |
 | `make signoff` | rebuilds both levels and runs the full `signoff run` on each (`SIGNOFF_JOBS` cores, default 8; `SIGNOFF_ARGS` for `--record` or `--release`), then the project's own checks: 3 h 58 min at e6f0e0f (lane 43 min, its sign-off 5 min, top 2 h 9 min, its sign-off 27 min, checks 33 min) |
 | `make handoff` | after `make signoff`, writes the engine's LEF and Liberty and the hand-off SDC, and collects GDS, netlists, SPEF, flat timing reports and the lane's and sensor's views with a manifest (`make handoff-collect` on the build as it stands) |
 | `make formal-lane` | equivalence proofs of the lane's three surviving mutants (SBY, z3 and abc pdr), outside CI: 34 min |
