@@ -39,6 +39,8 @@ same builds) gave:
     SIGNOFF PASS wge: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Excerpts are in `runs/wge_route11/` and `runs/wge_lane_route9_rebuild/`.
+Release 1.2 is rebuilt by `git checkout 2ef3330` in a clean clone with an
+empty `build/`, then `make signoff`.
 
 Release 1.0 was signed off at commit e6f0e0f, lane-route-8 and
 top-route-9. On 2026-12-25, `make signoff` rebuilt both levels from a fresh
@@ -62,7 +64,8 @@ Release 1.1 (commit 1cf8edf, lane-route-9 and top-route-10) is **not
 signed off**. `make signoff` from a fresh clone on 2026-12-26 gave SIGNOFF
 PASS for the lane and failed the top on one item, the clock slew at the
 typical corner on one register's clock pin (65.1 ps against 60 ps; every
-other top check passed). The miss stands in `signoff/pending`. The release
+other top check passed). The miss stood in `signoff/pending` until release
+1.2, whose top passes it. The release
 runs (`signoff run --release` with the lock, on the same builds, from the
 checkout that holds these records) give the same verdicts; the top's run
 marks the two slew items open from the pending list and still fails:
