@@ -59,7 +59,8 @@ In ``shift`` mode ``clk`` and ``rp_clk`` come from one source.
 
 ``rst_n`` is active low and asynchronous at the pin. It is synchronised into
 the ``clk`` and ``rp_clk`` domains by two flip-flops each. All state is then
-reset synchronously.
+reset synchronously, except the two synchronisers of the register copy,
+which the other domain's reset clears at once (section 6.3).
 
 * The minimum low time of ``rst_n`` is 40 ns (four ``rp_clk`` periods), with
   both clocks running. A pulse of this length resets both domains together.
@@ -551,15 +552,15 @@ port gets 4.0 ns each way on the 10 ns shift clock.
 
 The table below gives the worst slack of each port group in functional
 mode. The lane's own figures come from its signed-off netlist and
-parasitics of lane-route-8, timed on its hand-off constraints, whose worst
+parasitics of lane-route-9, timed on its hand-off constraints, whose worst
 slack equals that of the sign-off run within 1 ps in both modes. The
 flat figures cover every path through the group's pins on any of the eight
-lanes, with both levels' signed-off netlists and parasitics of top-route-9
-and lane-route-8. Their worst values equal the flat timing reports' worst
-slack through a lane pin (263.1 ps setup at SS, 25.9 ps hold at SS and
-13.5 ps hold at FF). Both sets were measured by ``make handoff-collect``
-(``scripts/handoff/lane_budgets.tcl``) on the build of ``make signoff`` at
-commit e6f0e0f. Slack is in ps.
+lanes, with both levels' signed-off netlists and parasitics of top-route-11
+and lane-route-9. Their worst values equal the flat timing reports' worst
+slack through a lane pin (273.1 ps setup at SS, 18.7 ps hold at SS and
+6.2 ps hold at FF). Both sets were measured by ``make handoff-collect``
+(``scripts/handoff/lane_budgets.tcl``) on the build that ``make signoff``
+signed off at commit 2ef3330 (release 1.2). Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -574,75 +575,75 @@ commit e6f0e0f. Slack is in ps.
      - Flat hold, FF
    * - reset
      - ``rst_n``
-     - 17.5
-     - 15.8
-     - 302.4
-     - 220.9
-     - 95.8
+     - 16.7
+     - 16.9
+     - 337.8
+     - 227.1
+     - 87.7
    * - activation stream
      - ``act_valid``, ``act_data``
-     - 13.5
-     - 17.9
-     - 607.5
-     - 98.1
-     - 18.6
+     - 10.7
+     - 17.1
+     - 612.7
+     - 110.3
+     - 25.5
    * - gradient stream
      - ``grd_valid``, ``grd_data``
-     - 16.2
-     - 16.0
-     - 598.0
-     - 92.0
-     - 19.0
+     - 12.5
+     - 16.1
+     - 596.3
+     - 100.5
+     - 24.9
    * - drain ready
      - ``ldr_ready``
-     - 45.7
-     - 19.4
-     - 620.5
-     - 126.1
-     - 43.6
+     - 48.9
+     - 17.8
+     - 613.6
+     - 143.6
+     - 46.3
    * - tile shape
      - ``cfg_rows``, ``cfg_cols``
-     - 17.9
-     - 15.8
-     - 327.2
-     - 145.0
-     - 54.1
+     - 16.4
+     - 15.4
+     - 276.8
+     - 155.7
+     - 60.5
    * - activation ready
      - ``act_ready``
-     - 18.4
-     - 84.7
-     - 589.5
-     - 140.5
-     - 52.6
+     - 22.5
+     - 83.3
+     - 589.6
+     - 107.2
+     - 36.6
    * - gradient ready
      - ``grd_ready``
-     - 89.4
-     - 60.2
-     - 612.0
-     - 78.7
-     - 31.2
+     - 83.6
+     - 61.9
+     - 611.6
+     - 63.1
+     - 15.2
    * - drain
      - ``ldr_valid``, ``ldr_data``
-     - 67.0
-     - 29.5
-     - 263.1
-     - 25.9
-     - 13.5
+     - 66.1
+     - 30.0
+     - 273.1
+     - 18.7
+     - 6.2
    * - busy
      - ``lane_busy``
-     - 105.1
-     - 49.6
-     - 677.2
-     - 70.3
-     - 26.1
+     - 109.1
+     - 48.1
+     - 693.6
+     - 52.7
+     - 16.6
 
 A lane figure is the slack left inside the lane's share with the top's
 800 ps taken as used. A flat figure is the slack of the whole path, top
 and lane together. The lane's register files have a typical view only, so
 both sets are estimates (design specification, section 4.1). In
-``shift`` mode, with every register timed, the flat reports of top-route-9
-and lane-route-8 give a worst hold slack through a lane pin of 25.9 ps at
-SS and 13.5 ps at FF, and 5515.8 ps setup at SS.
+``shift`` mode, with every register timed, the flat reports of top-route-11
+and lane-route-9 give a worst hold slack through a lane pin of 18.7 ps at
+SS and 6.2 ps at FF, and 5465.5 ps setup at SS.
 
 10. Requests that meet
 ======================

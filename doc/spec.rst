@@ -136,9 +136,10 @@ views carry these setup and hold arcs, so sign-off timing checks them.
 
 ``rst_n`` is synchronised into each clock domain by two flip-flops, and all
 flip-flops then reset synchronously, since the kit's scan flip-flops have no
-asynchronous reset. In the ``clk`` domain the synchroniser's output closes
-``opd_ready`` and ``drn_valid`` directly, and a register one cycle later
-resets the logic behind them. The top sends each lane its reset through a
+asynchronous reset. The six registers of the register copy's two
+synchronisers are the exception (section 8.5). In the ``clk`` domain the
+synchroniser's output closes ``opd_ready`` and ``drn_valid`` directly, and a
+register one cycle later resets the logic behind them. The top sends each lane its reset through a
 register in the lane's foot, and the lane registers it again. Each lane then
 clears its banks in 128 cycles. ``opd_ready`` waits seven cycles after the
 reset, for the lanes' ``lane_busy`` to return through their foot registers,
@@ -1175,9 +1176,9 @@ The figures below were made by the runs named, on the first placed layouts
 (lane-place-2 and top-place-1). Timing of the lane rests on the register
 files' typical-only views, and timing of the top on the lane's abstract, so
 all timing figures here are estimates until sign-off. The routed and
-signed-off figures of the current layouts (lane-route-8 and top-route-9,
-from ``make signoff`` at commit e6f0e0f) are in the table and records of
-the runs.
+signed-off figures of release 1.2 (lane-route-9 and top-route-11, from
+``make signoff`` at commit 2ef3330) are in the table and records of the
+runs.
 
 .. list-table::
    :header-rows: 1
