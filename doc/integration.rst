@@ -17,13 +17,12 @@ the hardened lane ``wge_lane``, the shared top logic and the analog team's
 ``wge_sensor`` macro. The same block ships unchanged in each of the four
 cores.
 
-The engine is signed off on the layouts that ``make signoff`` rebuilt
-from a clean checkout at commit e6f0e0f: lane-route-8 and top-route-9.
-Both levels pass their full sign-off runs and their release runs, and
-every check of the project passes. Figures below come from these two runs
-unless another run is named. The
-ports, registers and reset are specified in the Briarwood-WGE interface
-specification. The floorplan, clocking and power are in the Briarwood-WGE
+The signed-off engine is release 1.2: ``make signoff`` at commit 2ef3330
+passes at both levels on the layouts lane-route-9 and top-route-11, both
+release runs pass, and every check of the project passes. The views of
+section 2 and every figure below come from these two layouts and their
+sign-off runs unless another run is named. The ports, registers and reset
+are specified in the Briarwood-WGE interface specification. The floorplan, clocking and power are in the Briarwood-WGE
 design specification, which these notes cite by section.
 
 2. Deliverables
@@ -47,34 +46,34 @@ below.
      - Source
    * - ``wge/wge.gds``
      - the block's layout, one top cell ``wge``
-     - top-route-9
+     - top-route-11
    * - ``wge/wge.lef``
      - the block's abstract (section 3)
-     - written from top-route-9's final database
+     - written from top-route-11's final database
    * - ``wge/wge_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the block's timing model, one corner a session
-     - written from top-route-9's final database and parasitics
+     - written from top-route-11's final database and parasitics
    * - ``wge/wge.v``, ``wge/wge_slow.spef``, ``_typical``, ``_fast``
      - netlist and parasitics as timed by sign-off
-     - sign-off run of top-route-9
+     - sign-off run of top-route-11
    * - ``wge/sdc/wge_MODE_CORNER.sdc``
      - constraints of each mode (``func``, ``shift``) and corner (section 9)
-     - generated on top-route-9
+     - generated on top-route-11
    * - ``wge/wge_bumps.txt``, ``wge/wge_pins.txt``
      - bump pads and pin list
-     - top-route-9
+     - top-route-11
    * - ``wge/wge_gds_cells.txt``
      - cell tree of the GDS, read once with KLayout
      - ``scripts/handoff/gds_tree.py``
    * - ``wge_lane/``
      - the lane's GDS, LEF, Liberty, netlist, parasitics and SDC
-     - lane-route-8
+     - lane-route-9
    * - ``wge_sensor/``
      - the sensor's LEF, Liberty, model and ``wge_sensor_basis.txt``
      - the repository's ``views/``
    * - ``timing/flat_sta/``
      - flat timing reports and logs across both levels
-     - ``make flat-sta`` on top-route-9 and lane-route-8
+     - ``make flat-sta`` on top-route-11 and lane-route-9
    * - ``timing/sdc_check.txt``, ``timing/lane_budgets_*.txt``
      - the SDC check (section 9) and the lane budgets (interface
        specification, section 9.5)
@@ -89,7 +88,7 @@ sign-off fails the collection. ``make handoff-demo`` shows each check of
 the collection failing on a bad input. The GDS holds the lanes' layout and an empty
 ``wge_sensor`` cell, once, for the analog team's layout. The register files
 inside the lanes (``fakeregfile_128x64``, ``fakeregfile_64x64``) have no
-layout in the kit and are empty cells too. On top-route-9 the cell tree has
+layout in the kit and are empty cells too. On top-route-11 the cell tree has
 248 cells below ``wge``, with 8 placements of ``wge_lane``.
 
 3. Outline, notch and keep-outs
@@ -117,7 +116,7 @@ between its edge shapes and the core's cells was not checked.
 
 The 615 signal pins lie on four stretches of the outline. Each bus is in
 ascending bit order along its edge, bit 0 at the lower coordinate. The
-stretches on top-route-9 are listed below, in um along the edge.
+stretches on top-route-11 are listed below, in um along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -183,23 +182,23 @@ supply pin is the M9 strap metal under its pads: 228 shapes for ``VDD``,
 The sensor rail runs from its two pads on M6 and M7 inside the register
 channel to the sensor alone, and must be fed from its own package supply
 and joined to nothing else on the chip. Sign-off's grid and LVS checks pass
-on top-route-9 with this rail apart.
+on top-route-11 with this rail apart.
 
 5.2 Power by mode
 -----------------
 
 Power comes from the workload run of the top bench (``test=workload``, 50%
-density, functional mode) at the typical corner, on top-route-9. It is
+density, functional mode) at the typical corner, on top-route-11. It is
 listed below.
 
 =====================================  ============  =====================================
 Part                                   Power         Source
 =====================================  ============  =====================================
-eight lanes                            414.3 mW      51.79 mW each, lane-route-8's own run
+eight lanes                            414.0 mW      51.75 mW each, lane-route-9's own run
 sensor                                 0.1 mW        the requirements' figure
-top logic and clock tree               6.0 mW        top-route-9 (clock 3.5 mW)
-engine, ``func``                       420.4 mW      top-route-9
-engine, ``shift``                      153.1 mW      top-route-9, section 5.3
+top logic and clock tree               6.6 mW        top-route-11 (clock 4.1 mW)
+engine, ``func``                       420.8 mW      top-route-11
+engine, ``shift``                      153.0 mW      top-route-11, section 5.3
 =====================================  ============  =====================================
 
 The activity comes from a simulation without cell delays, so glitch power
@@ -209,8 +208,8 @@ state, so the lane's power is an estimate.
 5.3 Scan shift power
 --------------------
 
-Shift power is computed by OpenSTA on the routed databases of lane-route-8
-and top-route-9 (release 1.0) with their extracted parasitics, at the
+Shift power is computed by OpenSTA on the routed databases of lane-route-9
+and top-route-11 with their extracted parasitics, at the
 typical corner that sign-off uses for power, with ``clk`` and ``rp_clk`` at
 100 MHz and ``scan_en`` and ``test_mode`` at 1 (``make shift-power``). No
 simulation is run. The activity is set as follows:
@@ -232,33 +231,33 @@ Each register file also gets the fixed figure of the requirements (2.5 mW
 per accumulator bank, 1.2 mW per stream buffer) and the sensor 0.1 mW, as
 sign-off adds them to the functional figure. The lanes' Liberty views hold
 no power, so the top adds eight times the lane's own shift figure. The
-results are listed below in mW, with the functional workload figures of
-release 1.0 (``test=workload``) for comparison.
+results are listed below in mW, with the functional workload figures
+(``test=workload``) for comparison.
 
 ==================================  ========  =========  =======  =======
 Part                                Internal  Switching  Leakage  Total
 ==================================  ========  =========  =======  =======
-lane registers                      0.397     0.126      0.009    0.531
-lane combinational logic            0.755     0.724      0.030    1.509
-lane clock tree                     0.156     0.117      0.004    0.277
+lane registers                      0.396     0.130      0.009    0.535
+lane combinational logic            0.742     0.715      0.030    1.486
+lane clock tree                     0.156     0.117      0.004    0.276
 lane register files, Liberty        3.238     0.050      0.773    4.061
 lane register files, fixed figures                                12.400
-lane, ``shift``                                                   18.778
-lane, ``func``                                                    51.79
-top registers                       0.729     0.267      0.019    1.014
-top combinational logic             0.399     0.735      0.034    1.169
-top clock tree                      0.362     0.190      0.010    0.562
+lane, ``shift``                                                   18.759
+lane, ``func``                                                    51.75
+top registers                       0.728     0.273      0.019    1.020
+top combinational logic             0.375     0.722      0.033    1.130
+top clock tree                      0.436     0.195      0.023    0.654
 sensor, view and fixed figure                 0.001               0.101
-eight lanes                                                       150.224
-engine, ``shift``                                                 153.07
-engine, ``func``                                                  420.4
+eight lanes                                                       150.072
+engine, ``shift``                                                 152.98
+engine, ``func``                                                  420.8
 ==================================  ========  =========  =======  =======
 
 Shift takes 36% of the functional power at both levels. The fixed figures
 are functional-mode assumptions and make up 12.4 mW of each lane's shift
-figure. Without them the lane takes 6.38 mW and the engine 53.77 mW. The
-clock tree takes 1.5% of the lane's shift power and 1.8% of the engine's
-(2.78 mW). Sign-off does not measure shift power, and the register files
+figure. Without them the lane takes 6.36 mW and the engine 53.68 mW. The
+clock tree takes 1.5% of the lane's shift power and 1.9% of the engine's
+(2.86 mW). Sign-off does not measure shift power, and the register files
 have typical-only views, so these figures are estimates.
 
 5.4 Static IR drop
@@ -268,14 +267,14 @@ The 3% core limit counts from the bump pads to the cells and is shared
 between the levels (design specification, section 5.2). The measured drops
 are listed below.
 
-=================  ===========  ===========  ===========  ========================
+=================  ===========  ===========  ===========  ==========================
 Rail               Lane         Top          Stacked      Run
-=================  ===========  ===========  ===========  ========================
-``VDD``            1.69%        1.10%        2.79%        lane-route-8, top-route-9
-``VSS``            1.63%        1.18%        2.81%        lane-route-8, top-route-9
-``VDD_SNS``                     0.04%                     top-route-9
-``VSS_SNS``                     0.49%                     top-route-9
-=================  ===========  ===========  ===========  ========================
+=================  ===========  ===========  ===========  ==========================
+``VDD``            1.69%        1.10%        2.79%        lane-route-9, top-route-11
+``VSS``            1.63%        1.18%        2.80%        lane-route-9, top-route-11
+``VDD_SNS``                     0.04%                     top-route-11
+``VSS_SNS``                     0.49%                     top-route-11
+=================  ===========  ===========  ===========  ==========================
 
 The stacked drops meet 3%, each level meets its share (lane 1.8%, top
 1.2%) and the sensor rail meets 2%. The chip's drop ahead of the pads is
@@ -293,16 +292,16 @@ The port budgets count from the mean clock arrival at the block's
 registers. A core register that launches into or captures from the block's
 ``clk`` ports is therefore expected to be clocked at the block's ``clk`` pin
 time plus the arrival below, and likewise for ``rp_clk``. The arrivals are
-sign-off's on top-route-9 (clocks check, registers on port paths).
+sign-off's on top-route-11 (clocks check, registers on port paths).
 
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       481.7 ps        360.3 ps        292.0 ps
-``rp_clk``    134.2 ps        96.5 ps         75.9 ps
+``clk``       504.3 ps        378.6 ps        307.6 ps
+``rp_clk``    131.7 ps        95.2 ps         75.0 ps
 ============  ==============  ==============  ==============
 
-The ``clk`` registers on port paths lie within 28.2 ps of the mean at SS
+The ``clk`` registers on port paths lie within 44.8 ps of the mean at SS
 (limit 53.3 ps). The external delays are those of the interface
 specification, section 3.2: 430 ps on operand inputs and ``drn_ready``,
 480 ps on ``opd_ready`` and drain outputs, 530 ps on ``thr_req`` and 4.5 ns
@@ -334,18 +333,18 @@ those of ``write_timing_model``. A project check, run by ``make checks``
 and ``make handoff``, holds the ``clk`` paths at each corner to the flat
 arrivals within 1 ps and the minimum to no more than the maximum.
 
-The flat arrivals on top-route-9 and lane-route-8 are listed below
+The flat arrivals on top-route-11 and lane-route-9 are listed below
 (``make flat-sta``), with the top-level register
-``u_act_compressor.out_word[50]`` earliest and a register of
+``u_act_compressor.high_data[206]`` earliest and a register of
 ``u_crossbar`` in a lane latest at every corner.
 
 =============================  ==========  ==========  ==========
 ``clk`` arrival                SS          TT          FF
 =============================  ==========  ==========  ==========
-earliest, rising edge          402.8 ps    306.7 ps    252.3 ps
-latest, rising edge            528.8 ps    398.1 ps    323.8 ps
-earliest, falling edge         450.2 ps    327.6 ps    261.8 ps
-latest, falling edge           595.4 ps    423.1 ps    337.2 ps
+earliest, rising edge          442.7 ps    337.8 ps    279.5 ps
+latest, rising edge            537.4 ps    410.4 ps    336.9 ps
+earliest, falling edge         485.0 ps    359.1 ps    290.8 ps
+latest, falling edge           601.4 ps    436.3 ps    352.6 ps
 =============================  ==========  ==========  ==========
 
 7. Reset
@@ -364,7 +363,7 @@ through reset, or made in the first ``rp_clk`` cycle after it, is answered
 at the third to fifth ``rp_clk`` edge, and a write once its copy has been
 taken (interface specification, sections 2.3 and 6.1). Every lane clears
 its banks before ``opd_ready`` rises. The specification allows 150 ``clk``
-cycles for this. Every top bench run, sign-off's on top-route-9 included,
+cycles for this. Every top bench run, sign-off's on top-route-11 included,
 measured 138. A reset that reaches one domain alone leaves the block
 consistent.
 
@@ -383,13 +382,13 @@ Mode       ``scan_en``  ``test_mode``  Use
                                        ``rp_clk``, clock gates held open
 =========  ===========  =============  ==============================================
 
-Chain 4 is the longest with 3829 registers: 115 ``rp_clk`` registers, a
+Chain 4 is the longest with 3827 registers: 113 ``rp_clk`` registers, a
 lockup latch (``DLLx1``), 803 ``clk`` registers and lane 4's 2911. The other
-chains hold 3714 or 3715. One load takes 3829 shift cycles, 38.3 us. Every stage
+chains hold 3713 to 3715. One load takes 3827 shift cycles, 38.3 us. Every stage
 inverts, so a chain of odd length returns its pattern inverted. The two
 registers that drive the sensor's ``EN`` and ``SEL`` are not on any chain.
-The scan flush of every chain passes on the routed netlists of top-route-9
-and lane-route-8
+The scan flush of every chain passes on the routed netlists of top-route-11
+and lane-route-9
 (``scripts/scan_flush.sh``). Only shift is constrained. Capture is not.
 
 9. Hand-off constraints
@@ -410,32 +409,30 @@ The check reads each file alone on the hand-off netlist, parasitics and
 views, with recovery, removal and gated-clock checks on, and compares its
 worst slack with sign-off's report. Sign-off's total negative slack is zero
 wherever its worst slack is met. The results of ``make handoff-collect``
-on top-route-9 and lane-route-8 are listed below, in ps.
+on top-route-11 and lane-route-9 are listed below, in ps.
 
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 Level, mode, corner          Setup WNS   Sign-off    Setup TNS   Hold WNS    Sign-off    Hold TNS
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
-``wge`` func SS              22.096      22.096      0           13.322      13.322      0
-``wge`` func TT              196.976     196.976     0           13.652      13.652      0
-``wge`` func FF              288.049     288.049     0           4.827       4.827       0
-``wge`` shift SS             888.203     888.203     0           7.546       7.546       0
-``wge`` shift TT             935.996     935.996     0           10.982      10.982      0
-``wge`` shift FF             962.422     962.422     0           4.827       4.827       0
-``wge_lane`` func SS         9.278       9.278       0           35.011      35.011      0
-``wge_lane`` func TT         87.750      87.749      0           20.615      20.615      0
-``wge_lane`` func FF         125.615     125.615     0           5.748       5.748       0
-``wge_lane`` shift SS        5742.192    5742.192    0           35.011      35.011      0
-``wge_lane`` shift TT        5810.612    5810.611    0           20.615      20.615      0
-``wge_lane`` shift FF        5851.220    5851.220    0           5.748       5.748       0
+``wge`` func SS              20.293      20.293      0           20.404      20.404      0
+``wge`` func TT              191.703     191.703     0           9.981       9.981       0
+``wge`` func FF              287.267     287.267     0           0.397       0.397       0
+``wge`` shift SS             860.125     860.125     0           20.404      20.404      0
+``wge`` shift TT             919.625     919.625     0           9.981       9.981       0
+``wge`` shift FF             952.328     952.328     0           0.397       0.397       0
+``wge_lane`` func SS         10.701      10.701      0           29.098      29.098      0
+``wge_lane`` func TT         88.962      88.961      0           16.222      16.222      0
+``wge_lane`` func FF         125.311     125.311     0           6.618       6.618       0
+``wge_lane`` shift SS        5744.101    5744.101    0           29.098      29.098      0
+``wge_lane`` shift TT        5820.927    5820.927    0           16.222      16.222      0
+``wge_lane`` shift FF        5858.710    5858.710    0           6.618       6.618       0
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 All twelve agree within 0.001 ps. Each arrival is measured at the reference
 register that sign-off's effective SDC names for that level, mode and
 corner. The installation's procedure, run again in the hand-off session,
 picks the register nearest a mean that differs by a fraction of a ps, and
-so another register at most corners. A first collection on top-route-8
-and lane-route-7 used those registers, and the lane's ``shift`` constraints at TT then read
-1.9 ps more setup slack than sign-off.
+so another register at most corners.
 
 ``make handoff-demo`` adds 20 ps to the ``drn_ready`` input delay of
 ``wge_func_slow.sdc`` and shows the check failing on it.
@@ -472,9 +469,9 @@ The figures below rest on models or samples rather than on a full check.
   each figure of its views with its source, the requirements' converter
   figures or the project's own assumption (the rising-edge arcs of 100, 60
   and 35 ps and the 1.0 ns and 0.5 ns window on ``EN`` and ``SEL``).
-* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-9 and
-  36 of the lane's 110 on lane-route-8. Markers in rules that stock blocks
-  break too (623,927 in 18 rules on the block, 7,327 in 14 on the lane)
+* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-11 and
+  36 of the lane's 110 on lane-route-9. Markers in rules that stock blocks
+  break too (617,444 in 18 rules on the block, 7,316 in 13 on the lane)
   were not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and traced the lanes and the sensor
@@ -485,21 +482,16 @@ The figures below rest on models or samples rather than on a full check.
 12. Open items
 ==============
 
-The engine is signed off (``make signoff`` at e6f0e0f, lane-route-8 and
-top-route-9), and both release runs pass. The items below are open.
+The items below are open.
 
-* These views are release 1.0's. Its register copy can acknowledge a write
-  before the ``clk`` domain has taken it, after a reset of one domain alone
-  with the other clock stopped or a short ``clk``-only pulse (interface
-  specification, 6.3, which states the mended behaviour). Release 1.2
-  mends the top's RTL; its views have not been collected.
-
-* Flat timing (every register, both modes): hold +4.8 ps at FF on the
-  block's own path ``u_grad_compressor.out_word[8]`` into
-  ``u_foot5.grd_data[8]``, which the block's sign-off reports too. The
-  project's aim is +5 ps. Through a lane pin the worst hold is +13.5 ps.
-* The block's ``clk`` registers spread 97.5 ps at SS (aim 50 ps), and
-  111.3 ps across both levels. The port registers stay within 28.2 ps of
+* The block's own sign-off reads hold +0.4 ps at FF, on ``opd_data[30]``
+  into ``u_act_compressor.low_data[30]``, whose clock gate has a buffer
+  on its clock pin to hold the clock slew. The input's minimum delay is
+  zero, so the path has no margin beyond the 10 ps hold uncertainty.
+  Flat timing (every register, both modes) reads +6.2 ps at FF, on lane
+  1's ``ldr_data[24]`` into ``u_drain.g_lane[1].u_fifo.words[24]``.
+* The block's ``clk`` registers spread 56.0 ps at SS (aim 50 ps), and
+  76.9 ps across both levels. The port registers stay within 44.8 ps of
   the mean (limit 53.3 ps).
 * The sensor's layout is the analog team's and is not in the GDS. Its
   views rest on the figures listed in section 11.

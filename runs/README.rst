@@ -334,7 +334,7 @@ less the 172.638 x 126.360 um notch.
   1.1's levels by stage, worst paths and clock-tree excerpts, the
   sign-off and release verdict lines, the project checks and flat timing.
 * ``formal_bad.txt``: the output of ``make formal-bad``.
-* ``shift_power.txt``: the output of ``make shift-power`` on release 1.0's
+* ``shift_power.txt``: the output of ``make shift-power`` on release 1.2's
   layouts.
 * ``engine_model_check_1_0.txt``: the engine timing model check on release
   1.0's Liberty, which it fails.
