@@ -336,6 +336,8 @@ less the 172.638 x 126.360 um notch.
 * ``formal_bad.txt``: the output of ``make formal-bad``.
 * ``shift_power.txt``: the output of ``make shift-power`` on release 1.2's
   layouts.
+* ``handoff_1_2.txt``: the check lines, tables and manifest columns of
+  ``make handoff-collect`` on release 1.2's build.
 * ``engine_model_check_1_0.txt``: the engine timing model check on release
   1.0's Liberty, which it fails.
 * ``release_1_2.rst``: the register copy's miss across one-domain resets,

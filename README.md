@@ -40,7 +40,9 @@ same builds) gave:
 
 Excerpts are in `runs/wge_route11/` and `runs/wge_lane_route9_rebuild/`.
 Release 1.2 is rebuilt by `git checkout 2ef3330` in a clean clone with an
-empty `build/`, then `make signoff`.
+empty `build/`, then `make signoff`. Its hand-off set was collected from
+that build by `make handoff-collect` at 0ce93d1, whose defaults name
+release 1.2's runs (`runs/handoff_1_2.txt`: every check passes).
 
 Release 1.0 was signed off at commit e6f0e0f, lane-route-8 and
 top-route-9. On 2026-12-25, `make signoff` rebuilt both levels from a fresh
@@ -209,10 +211,10 @@ budget, `runs/release_1_1.rst`, section 4.5) still in it.
 | Hold repair volume | top 1,635 hold buffers, **aim of 1,455 missed**; lane 2,092 (from 2,640 in 1.0) | top-route-11, lane-route-9 |
 | Power | engine 420.75 mW, **0.34 mW over release 1.0's 420.41 mW**: the top's own clock tree (300 buffers moved to SLVT by the ECO balance) | top-route-11 |
 | Flat timing across levels | checks pass: func setup +12.1 ps at SS, hold +18.7 ps (SS) and +6.2 ps (FF), TNS 0; clk spread across both levels 76.9 ps at SS, **aim of 60 ps missed** (60.8 ps in 1.1) | `make flat-sta` on top-route-11 and lane-route-9 |
-| Engine timing model | the project check holds the engine Liberty's clk tree paths to the flat arrivals (18 of 18 on release 1.2's views at three corners); the hand-off set was not collected for 1.2: the views handed off are release 1.0's | `runs/engine_model_check_1_0.txt` (fails on 1.0's view) |
+| Hand-off set | collected for release 1.2 by `make handoff-collect`: the engine Liberty's clk tree paths match the flat arrivals (18 of 18 at three corners), the hand-off SDC reproduce sign-off's slack within 1 ps (12 of 12), and the manifest holds every copied view to sign-off's checksums | `runs/handoff_1_2.txt`; `runs/engine_model_check_1_0.txt` (the check fails on 1.0's view) |
 | Repeatability | the lane of release 1.1 rebuilt here on another machine with the same checksum at every stage; on the machine before, detailed routing of top-route-9 repeated byte for byte, while on a third the routed top moved (setup up to 5.7 ps) | `runs/release_1_2.rst`, section 4.1; `runs/release_1_1.rst`, section 2 |
 | Proof invariants | closed: the three invariants never seen failing fail on bad inputs in `make formal-bad` (72 to 431 s) | `runs/formal_bad.txt` |
-| Shift-mode power | measured on release 1.0: lane 18.8 mW, engine 153.1 mW at the typical corner (estimate from set activities) | `make shift-power`, `runs/shift_power.txt` |
+| Shift-mode power | measured on release 1.2: lane 18.8 mW, engine 153.0 mW at the typical corner (estimate from set activities) | `make shift-power`, `runs/shift_power.txt` |
 | ECO stages | closed at both levels: setup, hold and slew repair on the routed database, routed to 0 markers | lane-route-9, top-route-11 |
 | Function | closed at both levels: bench, coverage, mutants (top survivor 11 left, reasoned in `runs/release_1_2.rst`, section 3); lane reset at its minimum length from random states; top resets at each cycle of a register transfer and one-domain resets at each cycle of a copy; sensor capture phase checked in every top run | top 16 bench items, lane 11 (sign-off) |
 | Static IR drop | closed: top 1.103% and 1.177% (share 1.2%); lane and stacked figures by `scripts/ir_shares.py`, 8 of 8 pass (stacked VDD 2.789%, VSS 2.804%) | top-route-11, lane-route-9 |
@@ -235,8 +237,6 @@ Open items:
   (`runs/release_1_1.rst`, section 4.6).
 * The flow times new ECO nets without wire parasitics (EST-0027); the
   sign-off run confirms them.
-* The hand-off set and the integration notes' figures are release 1.0's
-  (`make handoff` was not run on release 1.2).
 * A `signoff run --only ir` of the top with its output outside
   `build/signoff` gave the lanes no power and no note. The full runs here
   read the lane's power from its own run.
