@@ -291,7 +291,7 @@ Verilog, KLayout and the `signoff` command, which is the project's sign-off.
 | `make shift-power` | scan shift power of both levels at the typical corner, a figure and not a check |
 | `make check-demos` | shows each of the project's own checks failing on its bad input |
 
-`make ci` runs its steps as four parallel jobs; `.ci/run` in a fresh clone with an empty environment passed on commit 1b2fa33 in 775 s. `build/` may be a link to a scratch folder; every result is rebuilt from the
+`make ci` runs its steps as four parallel jobs; `.ci/run` in a fresh clone with an empty environment passed on commit 9500548 in 832 s. `build/` may be a link to a scratch folder; every result is rebuilt from the
 committed files.
 
 ## Contents
