@@ -22,8 +22,9 @@ passes at both levels on the layouts lane-route-9 and top-route-11, both
 release runs pass, and every check of the project passes. The views of
 section 2 and every figure below come from these two layouts and their
 sign-off runs unless another run is named. The ports, registers and reset
-are specified in the Briarwood-WGE interface specification. The floorplan, clocking and power are in the Briarwood-WGE
-design specification, which these notes cite by section.
+are specified in the Briarwood-WGE interface specification. The floorplan,
+clocking and power are in the Briarwood-WGE design specification, which
+these notes cite by section.
 
 2. Deliverables
 ===============
