@@ -16,11 +16,67 @@
 # scales with the corner as a tree buffer's output slew does in the kit's
 # views, and a wire part, which does not: s^2 = (k d)^2 + w^2. The two
 # loaded corners give d and w, and TT follows.
+#
+# A new buffer's two nets have no extracted parasitics, so the repair that
+# follows times them without wire (EST-0027) and sees the registers below
+# the buffer earlier than they are once routed. For the repair, in this
+# session only (the SDC that the ECO writes is its input's), the clock pins
+# of the registers below each new buffer take the clock's hold uncertainty
+# plus ::slew_buffer_hold_extra.
 
 set ::clock_slew_limit 60.0     ;# ps, sign-off's clock-pin slew at TT
 set ::clock_slew_margin 8.0     ;# ps, for the estimate and sign-off's own extraction
 set ::driver_ratio_ff  0.58     ;# FF/SS output slew of BUFx12 at 20 ps in, 23 fF out
 set ::driver_ratio_tt  0.72     ;# TT/SS, the same table
+set ::slew_buffer_hold_extra 20.0  ;# ps, hold repair margin below a new buffer
+
+# Hold uncertainty of clk in the SDC that the ECO read, as write_sdc wrote it
+proc sdc_hold_uncertainty { sdc_file } {
+  set stream [open $sdc_file]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text "\n"] {
+    # OpenSTA writes the clock by name ("... -hold 10.0000 clk") or as
+    # [get_clocks {clk}]
+    set line [string trim $line]
+    if { ![string match "set_clock_uncertainty *" $line]
+         || !([regexp {\sclk$} $line] || [regexp {\[get_clocks \{?clk\}?\]$} $line]) } {
+      continue
+    }
+    if { [regexp {\-hold\s+([-0-9.eE]+)} $line -> value] } {
+      return $value
+    }
+    if { ![regexp {\-setup} $line] && [regexp {^set_clock_uncertainty\s+([-0-9.eE]+)} $line -> value] } {
+      return $value
+    }
+  }
+  utl::error FLW 973 "eco: no hold uncertainty of clk in $sdc_file"
+}
+
+# Register clock pins below a net, through buffers, inverters and clock
+# gates; the lanes' clk pins are counted apart
+proc register_clock_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [regexp {^(BUF|INV|ICG)} [$master getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          lappend pins {*}[register_clock_pins [$out getNet]]
+        }
+      }
+    } elseif { [$master isBlock] } {
+      utl::warn FLW 974 "eco: lane clock pin [iterm_key $iterm] below a new clock buffer keeps the clock's hold uncertainty"
+    } else {
+      lappend pins [iterm_key $iterm]
+    }
+  }
+  return $pins
+}
 
 proc scene_slew { vertex scene_name } {
   array set keys [list -scenes $scene_name]
@@ -72,6 +128,7 @@ puts $slew_report "# pin  SS_ps  FF_ps  TT_estimate_ps  driver  distance_um  act
 set worst_estimate 0.0
 set worst_pin ""
 set slew_buffers 0
+set slew_buffer_sinks {}
 set dbu [$block getDbUnitsPerMicron]
 foreach pin $clock_pins {
   set vertex [lindex [$pin vertices] 0]
@@ -124,8 +181,16 @@ foreach pin $clock_pins {
       $buffer_iterm connect $net
     }
   }
-  puts $slew_report [format "%s %.1f %.1f %.1f %s %.1f buffer %s" $pin_name $slow $fast $typical \
-                       [$driver_inst getName] $distance [$master getName]]
+  set below [register_clock_pins $sink_net]
+  lappend slew_buffer_sinks {*}$below
+  puts $slew_report [format "%s %.1f %.1f %.1f %s %.1f buffer %s, %d registers below" $pin_name $slow $fast $typical \
+                       [$driver_inst getName] $distance [$master getName] [llength $below]]
+}
+if { [llength $slew_buffer_sinks] > 0 } {
+  set hold_value [expr { [sdc_hold_uncertainty $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC)] + $::slew_buffer_hold_extra }]
+  set_clock_uncertainty -hold $hold_value [get_pins $slew_buffer_sinks]
+  puts $slew_report [format "# %d register clock pins below new buffers: hold uncertainty %.1f ps for the repair" \
+                       [llength $slew_buffer_sinks] $hold_value]
 }
 puts $slew_report [format "# worst estimate %.1f ps at %s; %d buffers" $worst_estimate $worst_pin $slew_buffers]
 close $slew_report
