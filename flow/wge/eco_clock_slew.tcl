@@ -188,7 +188,17 @@ foreach pin $clock_pins {
 }
 if { [llength $slew_buffer_sinks] > 0 } {
   set hold_value [expr { [sdc_hold_uncertainty $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC)] + $::slew_buffer_hold_extra }]
-  set_clock_uncertainty -hold $hold_value [get_pins $slew_buffer_sinks]
+  # The database's names escape brackets, which get_pins would read as a
+  # pattern; find_pin takes them as they are
+  set sink_pins {}
+  foreach name $slew_buffer_sinks {
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || $pin == "" } {
+      utl::error FLW 975 "eco: clock pin $name below a new clock buffer not found by the timer"
+    }
+    lappend sink_pins $pin
+  }
+  set_clock_uncertainty -hold $hold_value $sink_pins
   puts $slew_report [format "# %d register clock pins below new buffers: hold uncertainty %.1f ps for the repair" \
                        [llength $slew_buffer_sinks] $hold_value]
 }
