@@ -298,7 +298,7 @@ Every exception in the constraints is listed below with its reason.
 
 Setup and hold are repaired on the placement estimate after the tree and
 on the global-route estimate after global routing, then on extracted
-parasitics in the ECO. The margins below make up for the estimate's error
+parasitics in two ECOs. The margins below make up for the estimate's error
 so that the ECO is left with only a few endpoints.
 
 .. list-table::
@@ -319,11 +319,25 @@ so that the ECO is left with only a few endpoints.
    * - Scan inputs, global-route repair
      - none
      - Repaired in the ECO instead.
-   * - Every endpoint, ECO
+   * - Every endpoint, first ECO
      - 10 ps
      - Flat timing across both levels then keeps 5 ps at FF. At 5 ps it read
        3.7 ps (top-route-6), at 8 ps 4.8 ps (top-route-9), and a rebuild of
        top-route-9 on another machine read 0.9 ps less.
+   * - Registers below a clock buffer that the ECO adds for clock slew
+     - 30 ps
+     - The ECO buffers a clock pin whose slew at TT it estimates within
+       8 ps of the 60 ps limit, and its repair times the buffer's two new
+       nets without wire. It repairs the registers below the buffer with
+       20 ps more hold uncertainty than the clock's 10 ps. On top-route-12
+       that was not enough: the worst path below the buffer read -3.5 ps
+       at FF in the flow's report after the first ECO.
+   * - Every endpoint, second ECO
+     - 10 ps
+     - A second ECO repairs setup and hold on the extracted parasitics of
+       the first ECO's layout, where the first ECO's new nets have their
+       wires, and routes only the nets that it changes and their
+       neighbours again.
 
 A scan hop runs from one register's ``QN`` to the next one's ``SI``. After
 the reorder of section 4.4, 5,716 of the top's 6,532 register hops share
