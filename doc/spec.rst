@@ -298,7 +298,7 @@ Every exception in the constraints is listed below with its reason.
 
 Setup and hold are repaired on the placement estimate after the tree and
 on the global-route estimate after global routing, then on extracted
-parasitics in two ECOs. The margins below make up for the estimate's error
+parasitics in the ECO and a swap stage after it. The margins below make up for the estimate's error
 so that the ECO is left with only a few endpoints.
 
 .. list-table::
@@ -332,12 +332,15 @@ so that the ECO is left with only a few endpoints.
        20 ps more hold uncertainty than the clock's 10 ps. On top-route-12
        that was not enough: the worst path below the buffer read -3.5 ps
        at FF in the flow's report after the first ECO.
-   * - Every endpoint, second ECO
+   * - FF endpoints, threshold-voltage swaps after the first ECO
      - 10 ps
-     - A second ECO repairs setup and hold on the extracted parasitics of
-       the first ECO's layout, where the first ECO's new nets have their
-       wires, and routes only the nets that it changes and their
-       neighbours again.
+     - On the first ECO's extracted layout, where its new nets have their
+       wires, each clock buffer that the ECO added for slew and the clock
+       gate below it move to faster threshold voltages while that lowers
+       the FF hold shortfall, and then cells of each FF hold path under the
+       margin move to slower ones while SS setup through them keeps 5 ps.
+       No wire changes. Adding hold buffers there instead, with the changed
+       nets routed again, left 289 routing markers on top-route-12.
 
 A scan hop runs from one register's ``QN`` to the next one's ``SI``. After
 the reorder of section 4.4, 5,716 of the top's 6,532 register hops share

@@ -208,28 +208,26 @@ $(WGE_WORK)/final_eco1.odb: $(WGE_WORK)/final_pre_eco.odb $(COMMON_FLOW)/eco.tcl
 	cp $(WGE_RESULTS)/6_final.odb $@
 
 
-# The second ECO repairs setup and hold again on the extracted parasitics
-# of the first one's layout, which times the first ECO's new nets with
-# their wires, and routes only the changed nets and their neighbours
-# again. It leaves the clock tree and the clock slew as they are. It
-# fails if its routing leaves any marker.
-$(WGE_WORK)/final.odb: $(WGE_WORK)/final_eco1.odb $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/clock_rules.tcl \
-                      $(WGE_FLOW_DIR)/eco_sensor.tcl $(COMMON_FLOW)/timing_summary.tcl
-	rm -f $(WGE_RESULTS)/6_1_fill.* $(WGE_RESULTS)/6_final.* $(WGE_REPORTS)/6_eco_summary.txt \
-	  $(WGE_REPORTS)/6_eco_route_drc.rpt $(WGE_REPORTS)/6_eco_electrical_before.txt
-	cp $< $(WGE_RESULTS)/6_eco2_in.odb
-	cp $(WGE_WORK)/final_eco1.sdc $(WGE_RESULTS)/6_eco2_in.sdc
-	$(call wge_script,$(COMMON_FLOW)/eco.tcl,6_eco2,ECO_INPUT_ODB=6_eco2_in.odb ECO_INPUT_SDC=6_eco2_in.sdc \
-	  ECO_INPUT_SPEF=$(WGE_WORK)/final_eco1.spef ECO_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
-	  ECO_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) \
-	  ECO_SIGNAL_REPAIR=1 ECO_FULL_REROUTE=0 \
-	  ECO_SUPPLY_TCL= ECO_CLOCK_TCL= ECO_PRE_REPAIR_TCL=$(WGE_FLOW_DIR)/eco_sensor.tcl)
-	cp $(WGE_REPORTS)/6_eco_summary.txt $(WGE_WORK)/eco2_summary.txt
-	cat $(WGE_WORK)/eco2_summary.txt
-	@test -f $(WGE_REPORTS)/6_eco_route_drc.rpt && ! grep -q 'violation type' $(WGE_REPORTS)/6_eco_route_drc.rpt \
-	  || { echo "The second ECO's routing left $$(grep -c 'violation type' $(WGE_REPORTS)/6_eco_route_drc.rpt) markers ($(WGE_REPORTS)/6_eco_route_drc.rpt)"; exit 1; }
+# The first ECO times the nets that it adds without wire. On its layout's
+# extracted parasitics, where those nets have their wires, FF hold misses
+# under the ECO's hold margin are mended by moving cells of their paths to
+# a slower threshold voltage (flow/wge/eco_hold_swap.tcl), which changes no
+# wire. On top-route-12 an ECO that added hold buffers there and routed
+# the changed nets again left 289 markers around the operand port.
+$(WGE_WORK)/final.odb: $(WGE_WORK)/final_eco1.odb $(WGE_FLOW_DIR)/eco_hold_swap.tcl $(COMMON_FLOW)/timing_summary.tcl
+	rm -f $(WGE_RESULTS)/6_1_fill.* $(WGE_RESULTS)/6_final.* $(WGE_REPORTS)/6_eco_hold_swap*
+	cp $< $(WGE_RESULTS)/6_swap_in.odb
+	cp $(WGE_WORK)/final_eco1.sdc $(WGE_RESULTS)/6_swap_in.sdc
+	cp $(WGE_WORK)/final_eco1.sdc $(WGE_RESULTS)/6_1_fill.sdc
+	$(call wge_script,$(WGE_FLOW_DIR)/eco_hold_swap.tcl,6_eco_hold_swap,SWAP_INPUT_ODB=6_swap_in.odb \
+	  SWAP_INPUT_SDC=6_swap_in.sdc SWAP_INPUT_SPEF=$(WGE_WORK)/final_eco1.spef \
+	  SWAP_OUTPUT_ODB=$(WGE_RESULTS)/6_1_fill.odb \
+	  SWAP_HOLD_MARGIN=$(WGE_ECO_HOLD_MARGIN) SWAP_SETUP_MARGIN=$(WGE_ECO_SETUP_MARGIN))
+	cp $(WGE_REPORTS)/6_eco_hold_swap.txt $(WGE_WORK)/eco_hold_swap.txt
+	cp $(WGE_REPORTS)/6_eco_hold_swap_summary.txt $(WGE_WORK)/eco_hold_swap_summary.txt
+	grep "FLW-1003" $(WGE_LOGS)/6_eco_hold_swap.log
 	$(call wge_flow,do-6_final.sdc do-6_report,$(DONT_USE_PNR)) QT_QPA_PLATFORM=offscreen \
-	  > $(WGE_LOGS)/final_eco2.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final_eco2.make.log; exit 1; }
+	  > $(WGE_LOGS)/final_swap.make.log 2>&1 || { tail -30 $(WGE_LOGS)/final_swap.make.log; exit 1; }
 	$(call wge_script,$(COMMON_FLOW)/cell_report.tcl,6_2_cell_report,REPORT_ODB=6_final.odb)
 	cp $(WGE_REPORTS)/6_final_summary.txt $(WGE_WORK)/final_summary.txt
 	cp $(WGE_REPORTS)/6_final.cells.txt $(WGE_WORK)/final_cells.txt
