@@ -121,8 +121,8 @@ HANDOFF_KIT_DIR = $(HANDOFF_WORK)/liberty
 # then holds it to the checksums recorded for the usual folder.
 HANDOFF_TOP_BUILD   ?= $(BUILD)/wge
 HANDOFF_LANE_BUILD  ?= $(BUILD)/wge_lane
-HANDOFF_TOP_RUN     ?= top-route-11
-HANDOFF_TOP_COMMIT  ?= aee24f0
+HANDOFF_TOP_RUN     ?= top-route-12
+HANDOFF_TOP_COMMIT  ?= 9fcd2b9
 HANDOFF_LANE_RUN    ?= lane-route-9
 HANDOFF_LANE_COMMIT ?= 7dd8816
 HANDOFF_FLAT_COMMIT  = $(shell git -C $(ROOT) log -1 --format=%h -- scripts/flat_sta.tcl sdc)

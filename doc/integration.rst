@@ -17,11 +17,11 @@ the hardened lane ``wge_lane``, the shared top logic and the analog team's
 ``wge_sensor`` macro. The same block ships unchanged in each of the four
 cores.
 
-The signed-off engine is release 1.2: ``make signoff`` at commit 2ef3330
-passes at both levels on the layouts lane-route-9 and top-route-11, both
-release runs pass, and every check of the project passes. The views of
-section 2 and every figure below come from these two layouts and their
-sign-off runs unless another run is named. The ports, registers and reset
+The signed-off engine is release 1.3: lane-route-9 and top-route-12, each
+signed off at commit 9fcd2b9 with every project check passing. Every
+figure below comes from these two layouts and their sign-off runs unless
+another run is named. The hand-off views of section 2 have not yet been
+collected from them; the last collection is release 1.2's. The ports, registers and reset
 are specified in the Briarwood-WGE interface specification. The floorplan,
 clocking and power are in the Briarwood-WGE design specification, which
 these notes cite by section.
@@ -47,22 +47,22 @@ below.
      - Source
    * - ``wge/wge.gds``
      - the block's layout, one top cell ``wge``
-     - top-route-11
+     - top-route-12
    * - ``wge/wge.lef``
      - the block's abstract (section 3)
-     - written from top-route-11's final database
+     - written from top-route-12's final database
    * - ``wge/wge_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the block's timing model, one corner a session
-     - written from top-route-11's final database and parasitics
+     - written from top-route-12's final database and parasitics
    * - ``wge/wge.v``, ``wge/wge_slow.spef``, ``_typical``, ``_fast``
      - netlist and parasitics as timed by sign-off
-     - sign-off run of top-route-11
+     - sign-off run of top-route-12
    * - ``wge/sdc/wge_MODE_CORNER.sdc``
      - constraints of each mode (``func``, ``shift``) and corner (section 9)
-     - generated on top-route-11
+     - generated on top-route-12
    * - ``wge/wge_bumps.txt``, ``wge/wge_pins.txt``
      - bump pads and pin list
-     - top-route-11
+     - top-route-12
    * - ``wge/wge_gds_cells.txt``
      - cell tree of the GDS, read once with KLayout
      - ``scripts/handoff/gds_tree.py``
@@ -74,7 +74,7 @@ below.
      - the repository's ``views/``
    * - ``timing/flat_sta/``
      - flat timing reports and logs across both levels
-     - ``make flat-sta`` on top-route-11 and lane-route-9
+     - ``make flat-sta`` on top-route-12 and lane-route-9
    * - ``timing/sdc_check.txt``, ``timing/lane_budgets_*.txt``
      - the SDC check (section 9) and the lane budgets (interface
        specification, section 9.5)
@@ -89,8 +89,10 @@ sign-off fails the collection. ``make handoff-demo`` shows each check of
 the collection failing on a bad input. The GDS holds the lanes' layout and an empty
 ``wge_sensor`` cell, once, for the analog team's layout. The register files
 inside the lanes (``fakeregfile_128x64``, ``fakeregfile_64x64``) have no
-layout in the kit and are empty cells too. On top-route-11 the cell tree has
-248 cells below ``wge``, with 8 placements of ``wge_lane``.
+layout in the kit and are empty cells too. In the set collected from
+release 1.2 (top-route-11) the cell tree has 248 cells below ``wge``, with
+8 placements of ``wge_lane``. The set has not been collected from release
+1.3 yet; the Makefile's hand-off defaults name its runs.
 
 3. Outline, notch and keep-outs
 ===============================
@@ -117,7 +119,7 @@ between its edge shapes and the core's cells was not checked.
 
 The 615 signal pins lie on four stretches of the outline. Each bus is in
 ascending bit order along its edge, bit 0 at the lower coordinate. The
-stretches on top-route-11 are listed below, in um along the edge.
+stretches on top-route-12 are listed below, in um along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +185,13 @@ supply pin is the M9 strap metal under its pads: 228 shapes for ``VDD``,
 The sensor rail runs from its two pads on M6 and M7 inside the register
 channel to the sensor alone, and must be fed from its own package supply
 and joined to nothing else on the chip. Sign-off's grid and LVS checks pass
-on top-route-11 with this rail apart.
+on top-route-12 with this rail apart.
 
 5.2 Power by mode
 -----------------
 
 Power comes from the workload run of the top bench (``test=workload``, 50%
-density, functional mode) at the typical corner, on top-route-11. It is
+density, functional mode) at the typical corner, on top-route-12. It is
 listed below.
 
 =====================================  ============  =====================================
@@ -197,9 +199,9 @@ Part                                   Power         Source
 =====================================  ============  =====================================
 eight lanes                            414.0 mW      51.75 mW each, lane-route-9's own run
 sensor                                 0.1 mW        the requirements' figure
-top logic and clock tree               6.6 mW        top-route-11 (clock 4.1 mW)
-engine, ``func``                       420.8 mW      top-route-11
-engine, ``shift``                      153.0 mW      top-route-11, section 5.3
+top logic and clock tree               6.7 mW        top-route-12 (clock 4.1 mW)
+engine, ``func``                       420.8 mW      top-route-12
+engine, ``shift``                      153.0 mW      top-route-12, section 5.3
 =====================================  ============  =====================================
 
 The activity comes from a simulation without cell delays, so glitch power
@@ -210,7 +212,7 @@ state, so the lane's power is an estimate.
 --------------------
 
 Shift power is computed by OpenSTA on the routed databases of lane-route-9
-and top-route-11 with their extracted parasitics, at the
+and top-route-12 with their extracted parasitics, at the
 typical corner that sign-off uses for power, with ``clk`` and ``rp_clk`` at
 100 MHz and ``scan_en`` and ``test_mode`` at 1 (``make shift-power``). No
 simulation is run. The activity is set as follows:
@@ -245,18 +247,18 @@ lane register files, Liberty        3.238     0.050      0.773    4.061
 lane register files, fixed figures                                12.400
 lane, ``shift``                                                   18.759
 lane, ``func``                                                    51.75
-top registers                       0.728     0.273      0.019    1.020
-top combinational logic             0.375     0.722      0.033    1.130
-top clock tree                      0.436     0.195      0.023    0.654
+top registers                       0.728     0.272      0.019    1.019
+top combinational logic             0.383     0.725      0.033    1.142
+top clock tree                      0.436     0.195      0.021    0.652
 sensor, view and fixed figure                 0.001               0.101
 eight lanes                                                       150.072
-engine, ``shift``                                                 152.98
+engine, ``shift``                                                 152.99
 engine, ``func``                                                  420.8
 ==================================  ========  =========  =======  =======
 
 Shift takes 36% of the functional power at both levels. The fixed figures
 are functional-mode assumptions and make up 12.4 mW of each lane's shift
-figure. Without them the lane takes 6.36 mW and the engine 53.68 mW. The
+figure. Without them the lane takes 6.36 mW and the engine 53.69 mW. The
 clock tree takes 1.5% of the lane's shift power and 1.9% of the engine's
 (2.86 mW). Sign-off does not measure shift power, and the register files
 have typical-only views, so these figures are estimates.
@@ -271,10 +273,10 @@ are listed below.
 =================  ===========  ===========  ===========  ==========================
 Rail               Lane         Top          Stacked      Run
 =================  ===========  ===========  ===========  ==========================
-``VDD``            1.69%        1.10%        2.79%        lane-route-9, top-route-11
-``VSS``            1.63%        1.18%        2.80%        lane-route-9, top-route-11
-``VDD_SNS``                     0.04%                     top-route-11
-``VSS_SNS``                     0.49%                     top-route-11
+``VDD``            1.69%        1.10%        2.79%        lane-route-9, top-route-12
+``VSS``            1.63%        1.18%        2.80%        lane-route-9, top-route-12
+``VDD_SNS``                     0.04%                     top-route-12
+``VSS_SNS``                     0.49%                     top-route-12
 =================  ===========  ===========  ===========  ==========================
 
 The stacked drops meet 3%, each level meets its share (lane 1.8%, top
@@ -293,16 +295,16 @@ The port budgets count from the mean clock arrival at the block's
 registers. A core register that launches into or captures from the block's
 ``clk`` ports is therefore expected to be clocked at the block's ``clk`` pin
 time plus the arrival below, and likewise for ``rp_clk``. The arrivals are
-sign-off's on top-route-11 (clocks check, registers on port paths).
+sign-off's on top-route-12 (clocks check, registers on port paths).
 
 ============  ==============  ==============  ==============
 Clock         SS              TT              FF
 ============  ==============  ==============  ==============
-``clk``       504.3 ps        378.6 ps        307.6 ps
+``clk``       505.3 ps        379.4 ps        308.2 ps
 ``rp_clk``    131.7 ps        95.2 ps         75.0 ps
 ============  ==============  ==============  ==============
 
-The ``clk`` registers on port paths lie within 44.8 ps of the mean at SS
+The ``clk`` registers on port paths lie within 32.4 ps of the mean at SS
 (limit 53.3 ps). The external delays are those of the interface
 specification, section 3.2: 430 ps on operand inputs and ``drn_ready``,
 480 ps on ``opd_ready`` and drain outputs, 530 ps on ``thr_req`` and 4.5 ns
@@ -334,18 +336,18 @@ those of ``write_timing_model``. A project check, run by ``make checks``
 and ``make handoff``, holds the ``clk`` paths at each corner to the flat
 arrivals within 1 ps and the minimum to no more than the maximum.
 
-The flat arrivals on top-route-11 and lane-route-9 are listed below
-(``make flat-sta``), with the top-level register
-``u_act_compressor.high_data[206]`` earliest and a register of
+The flat arrivals on top-route-12 and lane-route-9 are listed below
+(``make flat-sta``), with a top-level register of ``u_act_compressor``
+(SS) or ``u_grad_compressor`` (TT, FF) earliest and a register of
 ``u_crossbar`` in a lane latest at every corner.
 
 =============================  ==========  ==========  ==========
 ``clk`` arrival                SS          TT          FF
 =============================  ==========  ==========  ==========
-earliest, rising edge          442.7 ps    337.8 ps    279.5 ps
-latest, rising edge            537.4 ps    410.4 ps    336.9 ps
-earliest, falling edge         485.0 ps    359.1 ps    290.8 ps
-latest, falling edge           601.4 ps    436.3 ps    352.6 ps
+earliest, rising edge          456.0 ps    346.5 ps    282.0 ps
+latest, rising edge            538.4 ps    410.2 ps    336.7 ps
+earliest, falling edge         499.5 ps    369.0 ps    292.6 ps
+latest, falling edge           601.0 ps    436.1 ps    352.4 ps
 =============================  ==========  ==========  ==========
 
 7. Reset
@@ -364,7 +366,7 @@ through reset, or made in the first ``rp_clk`` cycle after it, is answered
 at the third to fifth ``rp_clk`` edge, and a write once its copy has been
 taken (interface specification, sections 2.3 and 6.1). Every lane clears
 its banks before ``opd_ready`` rises. The specification allows 150 ``clk``
-cycles for this. Every top bench run, sign-off's on top-route-11 included,
+cycles for this. Every top bench run, sign-off's on top-route-12 included,
 measured 138. A reset that reaches one domain alone leaves the block
 consistent.
 
@@ -388,7 +390,7 @@ lockup latch (``DLLx1``), 803 ``clk`` registers and lane 4's 2911. The other
 chains hold 3713 to 3715. One load takes 3827 shift cycles, 38.3 us. Every stage
 inverts, so a chain of odd length returns its pattern inverted. The two
 registers that drive the sensor's ``EN`` and ``SEL`` are not on any chain.
-The scan flush of every chain passes on the routed netlists of top-route-11
+The scan flush of every chain passes on the routed netlists of top-route-12
 and lane-route-9
 (``scripts/scan_flush.sh``). Only shift is constrained. Capture is not.
 
@@ -410,7 +412,8 @@ The check reads each file alone on the hand-off netlist, parasitics and
 views, with recovery, removal and gated-clock checks on, and compares its
 worst slack with sign-off's report. Sign-off's total negative slack is zero
 wherever its worst slack is met. The results of ``make handoff-collect``
-on top-route-11 and lane-route-9 are listed below, in ps.
+on release 1.2's layouts, top-route-11 and lane-route-9, are listed below,
+in ps; the collection from release 1.3 has not been run.
 
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 Level, mode, corner          Setup WNS   Sign-off    Setup TNS   Hold WNS    Sign-off    Hold TNS
@@ -470,9 +473,9 @@ The figures below rest on models or samples rather than on a full check.
   each figure of its views with its source, the requirements' converter
   figures or the project's own assumption (the rising-edge arcs of 100, 60
   and 35 ps and the 1.0 ns and 0.5 ns window on ``EN`` and ``SEL``).
-* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-11 and
+* DRC ran on sampled windows: 271 of the block's 1,352 on top-route-12 and
   36 of the lane's 110 on lane-route-9. Markers in rules that stock blocks
-  break too (617,444 in 18 rules on the block, 7,316 in 13 on the lane)
+  break too (617,689 in 19 rules on the block, 7,316 in 13 on the lane)
   were not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and traced the lanes and the sensor
@@ -485,14 +488,14 @@ The figures below rest on models or samples rather than on a full check.
 
 The items below are open.
 
-* The block's own sign-off reads hold +0.4 ps at FF, on ``opd_data[30]``
-  into ``u_act_compressor.low_data[30]``, whose clock gate has a buffer
+* The block's own sign-off reads hold +3.8 ps at FF, on ``opd_data[148]``
+  into ``u_act_compressor.low_data[148]``, whose clock gate has a buffer
   on its clock pin to hold the clock slew. The input's minimum delay is
   zero, so the path has no margin beyond the 10 ps hold uncertainty.
-  Flat timing (every register, both modes) reads +6.2 ps at FF, on lane
-  1's ``ldr_data[24]`` into ``u_drain.g_lane[1].u_fifo.words[24]``.
-* The block's ``clk`` registers spread 56.0 ps at SS (aim 50 ps), and
-  76.9 ps across both levels. The port registers stay within 44.8 ps of
-  the mean (limit 53.3 ps).
+  Flat timing (every register, both modes) reads +4.8 ps, on lane
+  3's ``ldr_data[29]`` into ``u_drain.g_lane[3].u_fifo.words[381]`` at FF.
+* The block's ``clk`` registers spread 45.1 ps at SS (aim 50 ps), and
+  82.4 ps across both levels. The port registers stay within
+  32.4 ps of the mean (limit 53.3 ps).
 * The sensor's layout is the analog team's and is not in the GDS. Its
   views rest on the figures listed in section 11.

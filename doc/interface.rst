@@ -560,7 +560,9 @@ and lane-route-9. Their worst values equal the flat timing reports' worst
 slack through a lane pin (273.1 ps setup at SS, 18.7 ps hold at SS and
 6.2 ps hold at FF). Both sets were measured by ``make handoff-collect``
 (``scripts/handoff/lane_budgets.tcl``) on the build that ``make signoff``
-signed off at commit 2ef3330 (release 1.2). Slack is in ps.
+signed off at commit 2ef3330 (release 1.2). Release 1.3 changes only the
+top's cells after routing (top-route-12), and its budgets have not been
+measured. Slack is in ps.
 
 .. list-table::
    :header-rows: 1

@@ -1193,8 +1193,8 @@ The figures below were made by the runs named, on the first placed layouts
 (lane-place-2 and top-place-1). Timing of the lane rests on the register
 files' typical-only views, and timing of the top on the lane's abstract, so
 all timing figures here are estimates until sign-off. The routed and
-signed-off figures of release 1.2 (lane-route-9 and top-route-11, from
-``make signoff`` at commit 2ef3330) are in the table and records of the
+signed-off figures of release 1.3 (lane-route-9 and top-route-12, signed
+off at commit 9fcd2b9) are in the table and records of the
 runs.
 
 .. list-table::

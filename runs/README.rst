@@ -269,6 +269,16 @@ flow's own parasitics, which are not sign-off figures. Area is the core
      - 0 beyond the stock classes
      - 109,073
      - register copy mended; ECO slew buffer on one clock pin; first ECO left 1,719 routing markers, second routed every signal net again to 0; clock slew 25.5 ps at TT; 1,635 hold buffers; SIGNOFF PASS (recorded); see release_1_2.rst
+   * - top-route-12
+     - wge
+     - GDS, ECO, threshold-voltage swaps, sign-off (``signoff run`` at 9fcd2b9)
+     - +15.7
+     - 0
+     - +3.8
+     - 0
+     - 0 beyond the stock classes
+     - 109,073
+     - clean rebuild here; detailed routing differs from top-route-11's; ECO with 20 ps more hold uncertainty below its slew buffer, 405 hold buffers, flow FF hold -3.5 ps; a second ECO with hold buffers left 289 routing markers and was replaced by threshold-voltage swaps (flow FF hold +8.4 ps); 1,972 hold buffers; SIGNOFF PASS (recorded), every project check passes; see release_1_3.rst
 
 The figures of lane-route-3 are those of the sign-off run itself, recorded
 in signoff.csv. The top's die area is the L outline, 517.914 x 252.720 um
@@ -347,3 +357,10 @@ less the 172.638 x 126.360 um notch.
   top-route-11 by stage, its ECO's clock-slew list, worst paths and
   clock-tree excerpts, both levels' sign-off and release verdict lines,
   and the project checks.
+* ``release_1_3.rst``: the top's FF hold miss of release 1.2 when rebuilt
+  elsewhere, the ECO's hold margin below its clock slew buffer, the second
+  ECO that did not route, the threshold-voltage swap stage, and the
+  sign-off of top-route-12 (release 1.3).
+* ``wge_route12/``: flow summaries of top-route-12 by stage, its ECO's
+  clock-slew list, the swap stage's list and summary, worst paths and
+  clock-tree excerpts, the sign-off verdict lines and the project checks.
