@@ -271,6 +271,12 @@ Open items:
   another machine may end under zero. No rebuild elsewhere was measured.
 * The ECO's full reroute of top-route-12 reached 0 markers at its 59th
   pass of 64. A machine where it does not fails the stage.
+* Two procedures repeat the shape of others: the register walk of
+  `flow/wge/eco_clock_slew.tcl` that of `tree_children` in
+  `flow/wge/clock_tree.tcl`, and the divided clocks' false paths of
+  `flow/wge/eco_hold_swap.tcl` those of `flow/wge/eco_sensor.tcl`. They
+  are left as they are, since merging them changes the signed-off flow's
+  inputs.
 * The ECO's 20 ps of extra hold uncertainty below its slew buffer did not
   cover the error there (flow FF hold -3.5 ps after the ECO) and added 405
   hold buffers; the swap stage closed the rest.
